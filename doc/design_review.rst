@@ -1,0 +1,158 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later against the plan. Each
+row gives the failing case, its severity, what we changed (or why nothing), and the test or run
+that covers it. Bench runs are named as in ``tb/README.rst``; model studies as in
+``model/README.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Correlating raw codes has no point of rest: with correct coefficients and 40 LSB a code,
+       ``E[s*e1] = -320`` a sample, so the sequencer keeps stepping a correct coefficient.
+     - high
+     - The correlators take the dither-free corrected stage-1 residue ``t`` and its cube. Each
+       sum has zero mean exactly when its coefficients are right (specification,
+       "Calibration").
+     - Model study ``converge`` (start wrong, converge; start right, stay within one step);
+       bench run ``calib``.
+   * - R2
+     - The cubic term on the back-end residue ``r`` cannot correct the stage-1 amplifier
+       (``e1 = 0`` and ``e1 = 1024`` both give ``r = 0``).
+     - high
+     - The cube chain takes ``e1 = c2*2^9 + r``.
+     - Model study ``converge`` with a stage-1 cubic error; bench runs ``calib`` and
+       ``workload`` (ADC with cubic error, every sample against the model).
+   * - R3
+     - ``e1 = {c2, r}`` as a concatenation gives +511 for ``c2 = 0, r = -1``.
+     - high
+     - Both fields sign-extended and added at nominal weight, 13 bits.
+     - Bench run ``corners`` (``r = -1``, ``r = -256``, ``c2 = -4, r = -100``).
+   * - R4
+     - One Q2.16 scale cannot hold ``G1`` at ``2^12`` and ``A3`` near ``7.6e-8``.
+     - high
+     - Each coefficient is Q2.16 at a fixed power-of-two term weight; the specification's
+       table gives every weight, product width and truncation.
+     - Specification, "Coefficients and formats"; bench run ``corners`` (each coefficient at
+       its extremes).
+   * - R5
+     - With one broadcast stage, a sample that entered 1 to 3 cycles before an update mixes old
+       and new coefficients.
+     - medium
+     - Every coefficient is loaded at its stage of use when the sample of the set cycle reaches
+       it. The interface description names the first sample of a new set.
+     - Bench runs ``coef_update`` and ``golden`` (commits under traffic, every sample checked).
+   * - R6
+     - A reset of ``clk_adc`` alone breaks APB transfers: wrong read data without error, a
+       repeated write, or a hung bus with ``clk_adc`` stopped.
+     - high
+     - ``rst_adc_n`` is synchronized into ``clk_apb``; transfers end with PSLVERR while it is
+       seen; the ``clk_adc`` side waits for the request to go low after reset; a 64-cycle
+       timeout ends any transfer.
+     - Bench runs ``reset_adc``, ``reset_apb`` and ``clk_stop``.
+   * - R7
+     - A synchronous reset is lost behind a closed clock gate, so gated registers keep X or old
+       values after reset.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - Four-state simulation after reset with all enables low; bench run ``reset_adc``
+       (register reset values after a mid-traffic reset).
+   * - R8
+     - ``s*r^3`` sums wrap a 40-bit accumulator after 8,192 cycles.
+     - medium
+     - The cube is taken of the residue truncated to 8 bits, ``BLOCK_LOG2`` is capped at 18,
+       and the accumulators saturate with a sticky ``ACC_OVF``.
+     - Bench run ``overflow`` (full scale at the longest block, flag and its clear).
+   * - R9
+     - The kit's SRAM model ORs writes and gives X when ``ce_in`` is low, so capture readback
+       fails.
+     - medium
+     - The project's own model (``sim/fakeram_256x64.sv``) overwrites and gives X after any
+       cycle without a read; read data are registered the cycle after the read.
+     - Bench run ``capture`` (two captures in a row, read back), on RTL and netlists.
+   * - R10
+     - An RVT clock tree misses 350 ps of insertion delay.
+     - high
+     - LVT or SLVT clock buffers and gates, clock wires estimated on M5, entry taken to the
+       centre before branching.
+     - Clock insertion and skew report at every corner (``scripts/clock_report.tcl``).
+   * - R11
+     - The FIR wrap from lane 3 to lane 0 shared a cycle with half a product.
+     - medium
+     - Cycle 8 only re-registers other lanes' ``y`` in the destination lane.
+     - Placed timing of the wrap paths, by lane (run records).
+   * - R12
+     - A whole 9 x 9 product does not fit in one cycle.
+     - medium
+     - Every multiply has two stages, split by hand; LVT is the base threshold.
+     - Stage slack by unit at the first placement (run records).
+   * - R13
+     - A mid-height clock pin on the west edge lands on the SRAM stack, which blocks M1 to M4.
+     - medium
+     - A gap of about 20 um between the west SRAMs holds the clock entry.
+     - Floorplan check in CI (``scripts/check_floorplan.py``: pin sides, keep-outs).
+   * - R14
+     - A 3 um SRAM channel holds no scan flop and no hold buffers.
+     - low
+     - A channel of at least 5 um with rows on the pin side.
+     - Flops and hold buffers counted per SRAM at placement (run records); floorplan check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's stage-2 correlators have no zero at the correct gain. Dither enters only at
+       stage 1, so with a busy input ``r`` is spread evenly whatever the code, and a stage-2
+       gain error only adds a sawtooth that the dither translates. The sums keep one sign and
+       the coefficients run to their limits.
+     - high
+     - The stage-2 gain is not observable from the stage-1 dither, so ``G2`` and ``GR`` are set
+       in the foreground by firmware. The four accumulators are the linear and cubic sums of
+       each half-block, with the dither's polarity chopped between halves.
+     - Model study ``stage2`` (the plan's stage-2 sums at the correct gain);
+       model study ``converge``.
+   * - S2
+     - ``rst_adc_n`` falls while a read's acknowledge crosses into ``clk_apb``. The read-data
+       register is cleared before the synchronized reset is seen, and the read ends with zero
+       data and no error.
+     - high
+     - After the synchronized acknowledge the slave takes the data and waits three more
+       ``clk_apb`` cycles, and ends with PSLVERR if the synchronized reset was seen.
+     - Bench run ``reset_adc`` (the reset swept across the acknowledge window).
+   * - S3
+     - Firmware and the sequencer both write coefficients with no commit point, so a block can
+       run with half a restored set, and a firmware write can be lost to a step.
+     - medium
+     - Firmware writes a shadow set and commits it with one bit. The commit replaces the whole
+       set at the next set cycle and drops that block's steps. Block boundaries run with
+       calibration off.
+     - Bench run ``coef_update``; interface description, "Requests that meet".
+   * - S4
+     - Four instances with their own reset synchronizers can leave reset one cycle apart, which
+       moves ``dout_valid`` and breaks phase coherence.
+     - medium
+     - ``rst_adc_n`` is released synchronously to ``clk_adc`` and timed as an input, so every
+       instance leaves reset at the same edge. Assertion stays asynchronous.
+     - Constraints (``rst_adc_n`` input delay in ``func``); bench run ``reset_adc``
+       (``dout_valid`` 13 cycles after cycle 0).

@@ -1,0 +1,439 @@
+KOKYU-LIN specification
+=======================
+
+KOKYU-LIN linearizes one channel of a quad 4.5 GS/s pipelined ADC. The channel's sample
+clock is divided by four to give ``clk_adc`` (1.125 GHz), and every ``clk_adc`` cycle the
+block takes four samples, one per lane, and returns four corrected 16-bit samples after a
+fixed latency. We harden it on ASAP7 as one flat macro, ``kokyu_lin``, which the chip places
+four times. Firmware reaches it over APB4 on ``clk_apb`` (100 MHz), which is asynchronous to
+``clk_adc``.
+
+Each lane's sub-ADC adds a large pseudorandom dither at its first stage. For every sample the
+block rebuilds the input from the stage codes with calibrated weights, removes the stage-1
+residue amplifier's cubic error and the dither, and runs a polyphase FIR across the four
+lanes. A background loop correlates the dither sign with the corrected stage-1 residue and
+steps the stage-1 gain, the dither weight and the cubic coefficient until the correlations
+have zero mean.
+
+The ports, registers and APB behaviour are given in the interface description (KOKYU-LIN
+interface, all sections). This document gives the arithmetic, the calibration loop, the
+capture buffer, reset behaviour, and the floorplan and clocking. The Python model
+(``model/kokyu_model.py``) follows this document bit for bit and is the reference for the
+testbench.
+
+Sample format
+-------------
+
+A raw sample on ``raw_k`` is ``{c1[3:0], c2[2:0], r[8:0]}``. All three fields are two's
+complement: the stage-1 code ``c1`` (-8 to 7), the stage-2 code ``c2`` (-4 to 3) and the
+back-end residue ``r`` (-256 to 255). At nominal weights the sample is
+``x = c1*2^12 + c2*2^9 + r``.
+
+The stage-1 residue at nominal weights is
+
+    ``e1 = c2*2^9 + r``
+
+with both fields sign-extended before the add. ``e1`` is a 13-bit signed value from -2304 to
+1791. A concatenation ``{c2, r}`` is wrong for every negative ``r``.
+
+Lanes and cycles
+----------------
+
+Lane ``k`` (0 to 3) carries samples ``4n+k`` of the channel, where ``n`` counts ``clk_adc``
+cycles. We call ``n`` the sample's input cycle: the input register captures ``raw_k`` for
+sample ``n`` at the rising edge that starts cycle ``n``.
+
+Cycle 0 is the first cycle after a reset of ``clk_adc``. ``rst_adc_n`` is sampled by two
+plain flops, and the synchronous reset they produce clears every register. If ``rst_adc_n``
+is first sampled high at edge ``E``, the input register captures sample 0 at edge ``E+2``.
+
+Coefficients and formats
+------------------------
+
+Every coefficient is a signed Q2.16 number held in 18 bits (value ``C/2^16``, -2 to just
+below 2). Each scales its term at a fixed power-of-two weight, because one scale for all
+terms cannot hold both a stage gain near ``2^12`` and a cubic coefficient near ``7.6e-8``.
+
+=========  ======================  ============  =========  ==========================
+Name       Term                    Term weight   Reset      Product and truncation
+=========  ======================  ============  =========  ==========================
+``G1``     stage-1 code ``c1``     ``2^12``      1.0        ``T1 = (G1*c1) >>> 2``
+``G2``     stage-2 code ``c2``     ``2^9``       1.0        ``T2 = (G2*c2) >>> 5``
+``GR``     back-end residue ``r``  1             1.0        ``T3 = (GR*r) >>> 14``
+``A3``     ``e1^3``                ``2^-24``     0          ``T4``, below
+``GD``     dither code ``d``       ``2^5``       1.0        ``T5 = (GD*d) >>> 9``
+``H0-H3``  FIR taps                1             H0 = 1.0   below
+=========  ======================  ============  =========  ==========================
+
+``>>>`` is an arithmetic shift right, which truncates toward minus infinity. Every product
+is exact before its shift. The results ``T1`` to ``T5`` are in quarter output LSBs (two
+fraction bits).
+
+The cubic term is a chain of three multiplies with no multiply ahead of it:
+
+- ``q = e1*e1``, exact (at most 5,308,416, 23 bits unsigned)
+- ``u = q*e1``, exact (35 bits signed), then ``c3 = u >>> 14`` (21 bits signed)
+- ``T4 = (A3*c3) >>> 24``
+
+The weight works out as ``A3/2^16 * e1^3 * 2^-24``, in quarter LSBs ``2^-14 * 2^-24``. A cubic
+error of 0.5% at ``|e1| = 256`` (``7.6e-8`` in absolute terms) needs ``A3 = 1.27``, and 0.5%
+at full residue (``|e1| = 2048``) needs ``A3 = 0.02``. The Q2.16 range covers both.
+
+The corrected sample and the dither-free stage-1 residue are
+
+    ``t = T2 + T3 + T4 - T5``
+
+    ``y = T1 + t``
+
+Both are exact. ``|T1| <= 2^18`` and ``|t| < 2^15``, so ``t`` is held in 16 bits and ``y``
+in 20 bits, and neither can overflow for any input or coefficient. ``d`` is the aligned
+dither code of the sample (see Dither), a 5-bit signed value.
+
+Polyphase FIR
+-------------
+
+Lane ``k`` at input cycle ``n`` computes
+
+    ``S = sum over j < FIR_TAPS of H[j] * Y(4n+k-j)``
+
+where ``Y(4n+k) = y`` of lane ``k`` at cycle ``n``, and for ``k-j < 0`` the term reaches back
+to lane ``k-j+4`` at cycle ``n-1``. ``S`` is exact (38-bit products, 40-bit sum). Its value in
+output LSBs is ``S/2^18``. The output rounds to nearest with ties away from zero and then
+saturates:
+
+- ``o = (S + 2^17 - (S < 0 ? 1 : 0)) >>> 18``
+- ``dout = min(max(o, -32768), 32767)``
+
+For example ``S = -2^17`` (-0.5) gives -1 and ``S = 2^17 - 1`` gives 0.
+
+``FIR_TAPS`` is a parameter of the top level, 2 to 4. Taps ``H[j]`` for ``j >= FIR_TAPS`` do
+not exist. Samples before cycle 0 count as ``y = 0``; every pipeline register resets to zero,
+and a zero raw sample with a zero dither code gives ``y = 0`` exactly.
+
+Latency
+-------
+
+The latency is fixed at L = 13 cycles from the input register to the output register, on
+every lane, every instance and after every reset. The output register holds the output of
+sample ``n`` during cycle ``n+13``. No FIFO or variable delay sits on the sample path.
+
+``dout_valid`` is low in reset and rises when the output register first holds the output of
+sample 0, that is at the edge that starts cycle 13. It stays high until the next reset of
+``clk_adc``. The output of sample 0 uses ``y = 0`` for the terms that reach back to cycle -1.
+
+The pipeline, by cycle after the input register:
+
+=====  ==========================================================
+Cycle  Work
+=====  ==========================================================
+0      input register, aligned dither code
+1-2    ``q = e1^2`` in two stages, the linear products
+3-4    ``u = q*e1`` in two stages
+5-6    ``A3*c3`` in two stages, linear terms delay-matched
+7      ``t`` and ``y``
+8      other lanes' ``y`` registered again in the destination lane
+9-10   FIR products in two stages
+11     FIR sum
+12     round and saturate
+13     output register
+=====  ==========================================================
+
+Every multiply gets two stages, because about 650 ps of the 888.8 ps cycle are left for
+logic at the slow corner. Cycle 8 carries only the wire between lanes.
+
+Dither
+------
+
+Each lane has a 31-bit Fibonacci LFSR with the polynomial ``x^31 + x^28 + 1``. One step
+shifts the state left by one and puts ``s[30] ^ s[27]`` into bit 0. The LFSR takes five steps
+every cycle, and the raw code is the five new bits, ``state[4:0]`` after the steps, read as a
+signed 5-bit number (-16 to 15). The LFSR resets to its lane's seed:
+
+====  ============
+Lane  Seed
+====  ============
+0     ``0x1234567``
+1     ``0x2345678``
+2     ``0x3456789``
+3     ``0x456789A``
+====  ============
+
+The code sent in cycle 0 is taken after the first five steps from the seed.
+
+The code sent in cycle ``n`` is
+
+- zero when ``DITHER_EN`` is 0, else
+- ``ds = raw >>> shift``, where ``shift`` is the active dither shift (0 to 3), and
+- ``~ds`` (bitwise inverse, so ``-ds-1``) in the second half of the block, else ``ds``.
+
+The second-half inversion chops the dither's polarity twice a block. An input component that
+follows the LFSR sequence itself, and not the injected dither, then adds with opposite signs in
+the two halves and cancels in the step decision. This is the loop's decorrelation of the input
+from the dither.
+
+``dith_k`` carries the code sent in cycle ``n`` during cycle ``n``. The ADC injects it, and
+the sample that contains it arrives ``D`` cycles later, with ``D`` from 6 to 12 set by
+``DITHER_DELAY``. The block pairs the sample with input cycle ``m`` with the code sent in
+cycle ``m - D``, where ``D`` is the delay in effect for sample ``m``. Codes from before cycle
+0 are zero. This aligned code is ``d`` in the arithmetic above, and its sign is
+``s = +1`` for ``d >= 0`` and ``-1`` for ``d < 0``.
+
+Blocks and coefficient sets
+---------------------------
+
+A block is ``2^B`` cycles, with ``B`` from ``BLOCK_LOG2`` (8 to 18). A position counter
+``pos`` runs from 0 in cycle 0, counts every cycle, and wraps to 0 after ``2^B - 1``; a block
+starts at each ``pos = 0``. A block's second half is ``pos >= 2^(B-1)``. A 16-bit block
+counter counts blocks from 0 and wraps.
+
+All settings that change the sample path or the loop form one set: ``G1``, ``G2``, ``GR``,
+``A3``, ``GD``, the taps, ``DITHER_DELAY``, the minimum dither shift, ``BLOCK_LOG2``,
+``CTRL`` and ``STEP``. Firmware writes a shadow copy of the set and commits it with one bit.
+The active set changes only at the set cycle, ``pos = 32`` of a block, so that every sample
+is computed with one whole set, old or new. What it changes to is decided eight cycles
+earlier, at the decision cycle ``pos = 24``:
+
+- The sample whose input cycle is the set cycle is the first that uses the new set, in every
+  term and every stage that it passes.
+- A sent dither code uses the set of its send cycle; the FIR taps of an output are those of
+  the output's own sample ``n``, while ``Y`` of cycle ``n-1`` keeps the set it was computed
+  with.
+
+At a set cycle:
+
+- If a commit is pending at the decision cycle, the active set becomes the shadow set as it
+  is in that cycle. The decision cycle takes the pending commit; a COMMIT written after it is
+  a new one and applies in the next block. ``COMMIT_PENDING`` reads 1 from the write until
+  the set cycle that applies it, and ``SET_BLOCK`` takes the block counter. The steps and the scaling of the last
+  block are dropped, and the active dither shift becomes the committed minimum shift.
+- Otherwise, if the active ``CAL_EN`` is 1, the coefficients take their steps (see
+  Calibration), and, if the active ``AUTO_SCALE`` is 1, the dither shift may change (see
+  Dither scaling). The two are independent.
+
+Steps and scaling are computed at the decision cycle from the block before the current one
+(the sums are complete by ``pos = 16``). Block boundaries and set cycles run whether or not calibration is enabled.
+A new ``B`` applies from its set cycle, so the block in which it takes effect ends after
+``2^B_new`` cycles.
+
+Calibration
+-----------
+
+We calibrate stage 1 in the background: its gain (``G1`` together with ``GD``) and its cubic
+error (``A3``). The stage-2 gain is not observable from a stage-1 dither with a busy input,
+so ``G2`` and ``GR`` are set by firmware from a foreground measurement. The reason is in
+`Observability of the stage-2 gain`_.
+
+Correlators
+~~~~~~~~~~~
+
+For each sample the correlators take
+
+- ``tl = sat14(t >>> 2)``, the residue in whole LSBs clamped to -8192 to 8191,
+- ``t8 = sat8(t >>> 6)``, clamped to -128 to 127, and its cube ``t8^3`` (22 bits),
+- the linear product ``s*tl`` and the cubic product ``s*t8^3``.
+
+Each product goes to the accumulator of its kind and of the half-block of the sample's input
+cycle. The four accumulators are 40-bit signed and saturating:
+
+========  =========================  ===================
+Name      Sum over the block         Half
+========  =========================  ===================
+LIN_P     ``s*tl``, four lanes        first half
+LIN_N     ``s*tl``, four lanes        second half
+CUB_P     ``s*t8^3``, four lanes      first half
+CUB_N     ``s*t8^3``, four lanes      second half
+========  =========================  ===================
+
+When the last sample of a block has been added, the four sums are copied to the readback
+registers and the accumulators restart from zero with the next block. A sum that would leave
+the 40-bit range is held at -2^39 or 2^39-1 and sets the sticky ``ACC_OVF`` flag.
+
+``s*t8^3`` is at most ``2^21`` in size a lane, so four lanes add at most ``2^23`` a cycle,
+and a half block of at most ``2^17`` cycles (``B = 18``) adds at most ``2^40``. The cap on
+``B`` keeps every sum inside the 41 bits of the saturating add, so no accumulator can wrap.
+With ``B`` of 17 or less no sum can reach the 40-bit range, so ``ACC_OVF`` can set only at
+``B = 18``, after at least 65,536 cycles of a residue held at full scale with one dither sign
+(for example with ``DITHER_EN`` 0, so that ``s`` is +1). The linear sums stay far inside it.
+
+Steps
+~~~~~
+
+At a set cycle with calibration on, from the readback sums of the previous block:
+
+- ``CL = LIN_P + LIN_N``. If ``CL > 0``, ``G1`` and ``GD`` each increase by ``2^STEP_G``
+  (in Q2.16 LSBs); if ``CL < 0`` they decrease by it; zero leaves them.
+- ``CC = CUB_P + CUB_N``. If ``CC > 0``, ``A3`` decreases by ``2^STEP_A``; if ``CC < 0`` it
+  increases; zero leaves it.
+- Every result saturates to the Q2.16 range.
+
+Why the signs: with the dither weight too small, ``t`` keeps a part ``(GD_true - GD)*d`` that
+has the sign of ``s``, so ``CL > 0`` and ``GD`` must rise. ``G1`` moves with ``GD`` because the
+dither DAC is a fixed fraction (1/128) of the stage-1 DAC, so both weights scale with the same
+interstage gain. The loop observes only ``GD`` and keeps ``G1 - GD`` constant, so firmware loads
+their true difference, and an error in the dither DAC's ratio stays in ``G1``. A positive cubic residue in ``t`` correlates with ``s`` through the cube, so
+``CC > 0`` asks for a smaller ``A3``. The linear and cubic sums are coupled, but the update is
+stable (the model's coupling study).
+
+Block 0's decision cycle sees zero sums and no sample near the range.
+
+Convergence
+~~~~~~~~~~~
+
+The loop is a sign-sign LMS: each block decides one step of a fixed size. A block sum carries
+noise from the input residue, about ``sigma_u*sqrt(N)`` for ``N`` samples, against a signal of
+``32*dGD*E|d|`` a sample, so the time to converge and the wander at rest depend on the input.
+The model's studies (``model/README.rst``, each table with its command) give:
+
+- With the input held within a few LSB of the stage-1 residue centre and ``B = 10``, ``G1`` and
+  ``GD`` converge from 2% low in about 18 blocks at ``STEP_G = 6`` and then hold within one
+  step. A held level of 128 LSB or a sine of a few hundred LSB wanders by four to seven steps.
+- With a busy input near full scale, coarse steps (6 and 8) bring ``G1`` and ``A3`` in from 2%
+  and about 10% within 96 blocks of ``B = 16``; the loop then wanders by about four steps.
+  Committing the mean of several active readbacks with smaller steps (2 and 4) then holds it
+  within one step, at 72.9 dB against 85.0 dB with exact coefficients.
+- ``A3`` needs a residue that covers the stage-1 range (a full-range slow sine or ramp). With an
+  idle input the cubic sum follows the ``GD`` error, partly because ``t8`` is truncated, and
+  ``A3`` drifts by many steps while ``GD`` converges. No input tried holds ``A3`` within one
+  step at any ``B`` up to 18; the best hold is within three steps.
+
+Firmware therefore starts with coarse steps, waits until both ``G1`` and ``A3`` have settled,
+and then commits the mean of several readbacks with smaller steps. While the input is idle,
+firmware can commit ``STEP_A = 0`` (steps of one Q2.16 LSB), which keeps the drift of ``A3``
+to about one LSB a block.
+
+Dither scaling
+~~~~~~~~~~~~~~
+
+A sample is near the end of the stage-2 range when ``e1 > 1663`` or ``e1 < -2175``. At a set
+cycle with ``AUTO_SCALE`` on and no commit pending, the dither shift changes as follows, from
+the samples whose input cycles lie in the previous block:
+
+- any sample near the range, and shift below 3: shift increases by one;
+- no sample near the range, and shift above the set's minimum shift: shift decreases by one.
+
+Observability of the stage-2 gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dither enters only at stage 1. With a busy input the stage-2 residue ``r`` is spread evenly
+whatever the code ``d``, so the mean of ``s*r`` is close to zero and does not change with the
+stage-2 coefficients. A stage-2
+gain error adds a sawtooth in ``e1`` with a period of ``2^9``; the dither only translates
+``e1``, and a translated sawtooth has the same mean. Any correlation of ``s`` with ``t`` then
+sees the stage-2 weights only through ``G2*c2``, together with ``GD``, and cannot separate
+them. We therefore keep ``G2`` and ``GR`` out of the loop. The model shows the sums of the plan's
+stage-2 correlators keeping one sign at the correct gain, and the loop above converging.
+
+Capture buffer
+--------------
+
+Each lane has one 256 x 64 SRAM. Writing 1 to ``CAP_CTRL.START`` arms the capture. The next
+block start (``pos = 0``) begins it, and 256 consecutive cycles are written to words 0 to 255
+of all four lanes at once. Word ``w`` holds, from cycle ``m = start + w``:
+
+=======  ======  ==========================================
+Bits     Field   Content
+=======  ======  ==========================================
+15:0     dout    output register (output of sample ``m-13``)
+31:16    t       ``t`` of sample ``m-7``
+47:32    raw     input register (sample ``m``)
+52:48    d       aligned dither code of sample ``m``
+63:53    \-      zero
+=======  ======  ==========================================
+
+The fields come from one cycle, so firmware realigns them by the stated offsets. The capture
+path is off the sample path: data are registered in the lane and again beside the SRAM, so the
+write lands two cycles after its cycle.
+
+``CAP_BUSY`` is set from the arm until the last word is written, then ``CAP_DONE`` is set.
+``CAP_DONE`` clears when the next capture is armed. A
+read of the capture window while ``CAP_BUSY`` is set ends with PSLVERR and no SRAM access.
+Otherwise the SRAM is read once, and its data are registered in the cycle after the read. The
+SRAM's behaviour is that of the macro's pins: a write overwrites the word, and the read output
+is unknown in any cycle after one without a read.
+
+Resets
+------
+
+Each clock domain has its own reset: ``rst_adc_n`` for ``clk_adc`` and ``apb_presetn`` for
+``clk_apb``. Both are asserted asynchronously and released synchronously to their clock; the
+release is timed as an input, so the four instances leave reset in the same ``clk_adc``
+cycle. Each is sampled by two plain flops, and the second drives the domain's synchronous
+reset. Every functional register has this synchronous reset, and every clock gate's enable
+includes it, so a gated register reaches its reset value even while its own enable is low.
+
+``rst_adc_n`` is also synchronized into ``clk_apb``. Minimum widths: ``rst_adc_n`` low for
+at least 4 ``clk_apb`` cycles and 4 ``clk_adc`` cycles; ``apb_presetn`` low for at least 2
+``clk_apb`` cycles.
+
+A reset of ``clk_adc`` alone:
+
+- clears the sample path, the registers (shadow and active sets, to their reset values), the
+  correlators, the sequencer and the capture control. SRAM contents are not cleared;
+- ``dout_valid`` falls, and rises again 13 cycles after the new cycle 0;
+- the APB side keeps working and ends every transfer that is open or starts while the reset is
+  seen in ``clk_apb`` with PSLVERR and zero read data. A transfer that was in flight when the
+  reset began ends with PSLVERR too (see the interface description, "Reset of one domain").
+
+A reset of ``clk_apb`` alone resets the APB slave and its side of the crossing. The sample path
+and the registers keep running. A request that the ``clk_adc`` side had already taken is
+completed there; the ``clk_adc`` side accepts a new request only after it has seen the
+request low.
+
+Floorplan
+---------
+
+The block is one flat macro. The sample flows from the south edge (``raw_k`` in, ``dith_k``
+out) to the north edge (``dout_k`` out) inside four lane columns, lane 0 in the west. Each
+lane's ``raw_k[i]`` and ``dout_k[i]`` pins share an x position and bit order, so the four
+instances line up with the ADC and the downconverter pitch; the pin-order file
+(``flow/pin_order.csv``) is the one source of pin positions.
+
+The four SRAMs sit in strips outside the columns: lanes 0 and 1 on the west edge, mirrored so
+that their pin edge faces east, and lanes 2 and 3 on the east edge at R0. Each has a channel of
+at least 5 um of standard-cell rows on its pin side for the capture flops and the hold buffers
+that the SRAM needs. The two west SRAMs leave a gap of about 20 um at mid-height, where
+``clk_adc`` enters. The west strip also holds the APB slave, the crossing and the register file,
+next to the west pins. The correlators and sequencer sit in a band across the lane columns
+between the FIR and the reconstruction.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 1:1.25 (width:height) set from 53% starting utilization of
+the synthesized cells and the SRAMs. The figures are filled in at RTL freeze from the
+synthesized area; see the run records.
+
+Clocking
+--------
+
+``clk_adc`` enters at mid-height of the west edge, in the gap between the west SRAMs, and is
+taken to the centre of the lane columns before it branches. Insertion delay must stay at or
+below 350 ps and skew at or below 80 ps at every corner, and the registers on port paths stay
+close to the mean arrival. Clock buffers and gates are LVT or SLVT, because an RVT tree would
+take about 365 ps at the slow corner. The SRAM clock pins hang on the register tree.
+``clk_apb`` has a small tree in the west strip. The two clocks are timed together only through
+bounded crossings.
+
+Clock gates are the kit's ICG behind a wrapper, with the test enable on ``scan_en``. In the
+``shift`` mode both clocks run at 10 ns and nine scan chains (eight on ``clk_adc``, one on
+``clk_apb``) shift through ``scan_in`` and ``scan_out``. The kit's scan flop has only an
+inverted output, so the chains invert.
+
+Timing targets
+--------------
+
+=====================================  ==============================================
+Item                                   Target (SS, 0.63 V, 100 C, 5% OCV; hold also FF)
+=====================================  ==============================================
+``clk_adc``                            888.8 ps (1.125 GHz); 10 ns in ``shift``
+``clk_apb``                            10 ns, asynchronous
+Uncertainty                            27 ps setup, 10 ps hold
+``raw_k`` input delay                  320 ps
+``dith_k`` output delay                320 ps
+``dout_k``, ``dout_valid`` output      400 ps
+APB                                    5.0 ns of the 10 ns period
+Clock insertion, skew                  at most 350 ps, at most 80 ps
+SLVT share                             at most 32% of cells
+Static IR drop                         at most 2% per rail, 4 mW per SRAM
+Signal layers                          M1 to M7; M8 and M9 carry power
+=====================================  ==============================================
