@@ -1,0 +1,42 @@
+{
+  "top": "kokyu_lin",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/capture_sram.sv",
+    "rtl/capture_lane.sv",
+    "rtl/apb_slave.sv",
+    "rtl/apb_cdc.sv",
+    "rtl/reg_file.sv",
+    "rtl/cal_sequencer.sv",
+    "rtl/dither_lane.sv",
+    "rtl/recon_lane.sv",
+    "rtl/fir_phase.sv",
+    "rtl/correlator.sv",
+    "rtl/kokyu_lin.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_adc", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_adc_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kokyu_lin_tb",
+    "files": ["tb/kokyu_tb_pkg.sv", "sim/fakeram_256x64.sv", "tb/kokyu_lin_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kokyu_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/kokyu_lin_func.sdc", "constraints/kokyu_lin_shift.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,19 @@
+// Reset synchronizer giving a domain its synchronous reset.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  // The two flops have no reset of their own, because they make it.
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_n;
+    stage2_q <= stage1_q;
+  end
+
+  assign rst = ~stage2_q;
+
+endmodule
