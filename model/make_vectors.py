@@ -8,7 +8,7 @@ from adc import ClosedLoop, Multitone, PipelinedAdc  # noqa: E402
 from kokyu_model import KokyuLin  # noqa: E402
 
 COMMAND = "python3 model/make_vectors.py"
-FIR_TAPS = 3
+FIR_TAPS = 4
 EXPECTED_SET_BLOCK = 1
 
 
@@ -29,6 +29,7 @@ def scenario_basic():
         (0x054, q16(0.9)),
         (0x058, q16(0.08)),
         (0x05C, q16(-0.03)),
+        (0x060, q16(0.012)),
         (0x064, 0x19),
         (0x068, 0x0A),
         (0x06C, 0x00060504),
