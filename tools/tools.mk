@@ -1,0 +1,17 @@
+FLOW_THREADS ?= 4
+
+TOOL_VERSIONS = $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null)
+
+# synthesize OUT_DIR,FILE_LIST[,FIR_TAPS]
+synthesize = FLOW_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1).log 2>&1 \
+	|| { tail -20 $(1).log; exit 1; }
+
+# run_layout SCRIPT,LOG
+# repair_design leaves ports under case analysis (scan_en) unbuffered without -case_ports.
+run_layout = FLOW_BUILD=$(FLOW_BUILD) REPAIR_DESIGN_OPTIONS=-case_ports laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }; python3 tools/hooks/check_layout_log.py $(2)
+
+# prove_equal NETLIST,FILE_LIST,FOLDER
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with
+# its inputs one level below.
+prove_equal = tools/hooks/prove_equal.sh $(1) $(2) $(3) $(FLOW_THREADS)
