@@ -1,0 +1,88 @@
+DESIGN = kokyu_lin
+FLOW_BUILD = build/flow
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place trials equiv early check-floorplan ci-flow clean-flow FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs or the tool versions change, so a
+# stage is redone for a real change and never for a new date alone.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+
+$(FLOW_BUILD)/stamps/synth: FORCE
+	$(call input_stamp,$(SYNTH_INPUTS))
+
+$(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth.files
+	$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_BUILD)/synth.files)
+	@grep -h "FLOW-040" $(FLOW_BUILD)/synth.log | cut -c1-160
+
+synth: $(FLOW_BUILD)/synth/$(DESIGN).v
+
+# Trial builds for the choice of FIR_TAPS; only these pass the parameter.
+TRIAL_TAPS = 2 3 4
+
+trials: $(foreach taps,$(TRIAL_TAPS),$(FLOW_BUILD)/trial_$(taps)/$(DESIGN).v)
+	@for taps in $(TRIAL_TAPS); do printf 'FIR_TAPS %s: ' $$taps; head -2 $(FLOW_BUILD)/trial_$$taps/results.txt | tail -1; done
+
+$(FLOW_BUILD)/trial_%/$(DESIGN).v: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/trial_$*.files
+	$(call synthesize,$(FLOW_BUILD)/trial_$*,$(FLOW_BUILD)/trial_$*.files,$*)
+
+# FLOORPLAN, PINS, GRID AND SCAN FLOPS
+FLOORPLAN_INPUTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+	flow/scan_swap.tcl flow/pin_order.csv $(SDC_FILES) $(FLOW_BUILD)/synth/$(DESIGN).v
+
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
+	$(call input_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/stamps/floorplan
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_BUILD)/2_floorplan.log)
+	@grep -h "^Outline\|^SRAM\|^Lane\|^Shared\|^Channel\|^Scan:\|^Pins:" $(FLOW_BUILD)/2_floorplan.log
+
+floorplan: $(FLOW_BUILD)/2_floorplan.def
+
+# GLOBAL PLACEMENT AND SCAN CHAINS
+PLACE_INPUTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) \
+	$(FLOW_BUILD)/2_floorplan.def
+
+$(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/2_floorplan.def FORCE
+	$(call input_stamp,$(PLACE_INPUTS))
+
+$(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/stamps/place
+	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/3_place.log)
+	@cat $(FLOW_BUILD)/reports/place_summary.txt
+
+place: $(FLOW_BUILD)/3_place.def
+
+# CHECKS
+equiv: $(FLOW_BUILD)/3_place.def
+	$(call prove_equal,$(FLOW_BUILD)/3_place.v,$(FLOW_BUILD)/synth.files,$(FLOW_BUILD)/equiv)
+
+early: $(FLOW_BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.def
+
+check-floorplan: $(FLOW_BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def
+
+ci-flow: place equiv early check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:
+
+-include flow/backend.mk

@@ -1,0 +1,74 @@
+# SETUP
+set design kokyu_lin
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set func_sdc constraints/kokyu_lin_func.sdc
+set corner SS
+set vt_flavours {L R SL}
+set sram_master fakeram_256x64
+set site asap7sc7p5t
+# Flops, scan flops and clock gates stay LVT.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
+  DFFHQN*_R DFFHQN*_SL SDFH*_R SDFH*_SL ICG*_R ICG*_SL}
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.25                  ;# height over width
+set width_step 0.432                   ;# common multiple of the site and M3 to M5 pitches
+set height_step 2.16                   ;# common multiple of the row height and M4 pitch
+set sram_channel 5.4                   ;# rows on the pin side of each SRAM
+set sram_halo_x 0.54
+set sram_halo_y 1.08
+set clock_gap 20.0                     ;# between the two west SRAMs, for clk_adc and pins
+set west_sram_lanes {0 1}
+set east_sram_lanes {2 3}
+set upper_sram_lanes {1 2}
+set band_height 12.96                  ;# across the columns for the correlators and sequencer
+set band_middle 0.55                   ;# share of the height below the band's centre
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 20
+
+# PINS
+set pin_file flow/pin_order.csv
+set pin_length 0.192
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m8 {width 1.2 spacing 1.0 pitch 21.6 offset 1.8}   ;# between the M6 pairs
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
+set sram_strap_offset 1.0             ;# keeps M5 straps off the SRAM pin ends
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set repair_design_options [expr {[info exists ::env(REPAIR_DESIGN_OPTIONS)] ? $::env(REPAIR_DESIGN_OPTIONS) : ""}]
+set scan_chains_adc 8
+set scan_chains_apb 1
+
+# HIERARCHY
+# Lane cells follow their column. The capture stages that drive and read the SRAM belong in its
+# channel, while the first capture stage stays in the lane.
+proc lane_member {name lane} {
+  set name [string map {\\ {}} $name]
+  if {![string match "g_lane\\\[$lane\\\].*" $name]} { return 0 }
+  if {![string match "g_lane\\\[$lane\\\].u_capture.*" $name]} { return 1 }
+  string match "g_lane\\\[$lane\\\].u_capture.*lane_*" $name
+}
+proc channel_member {name lane} {
+  set name [string map {\\ {}} $name]
+  expr {[string match "g_lane\\\[$lane\\\].u_capture.*" $name] && ![lane_member $name $lane]}
+}
+
+# SCAN
+# Synchronizer first stages stay plain flops, so no chain runs through a metastable stage.
+set scan_exclude {*.stage1_q*}
+proc scan_excluded {name} {
+  set name [string map {\\ {}} $name]
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
