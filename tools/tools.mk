@@ -15,3 +15,7 @@ run_layout = FLOW_BUILD=$(FLOW_BUILD) REPAIR_DESIGN_OPTIONS=-case_ports laypnr -
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below.
 prove_equal = tools/hooks/prove_equal.sh $(1) $(2) $(3) $(FLOW_THREADS)
+
+# Fails when a tool that the flow runs is not installed.
+tools-present:
+	@for tool in gatesyn laypnr eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
