@@ -5,7 +5,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place trials equiv early check-floorplan ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place trials equiv early check-floorplan ci-flow ci function clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -80,9 +80,18 @@ check-floorplan: $(FLOW_BUILD)/3_place.def
 
 ci-flow: place equiv early check-floorplan
 
+# CONTINUOUS INTEGRATION
+SIGNOFF_FUNCTION = lock,design,bench
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
+
+ci: function ci-flow
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
 
+include scripts/checks.mk
 -include flow/backend.mk
