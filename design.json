@@ -18,25 +18,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_adc", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_adc",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_adc_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_adc_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kokyu_lin_tb",
-    "files": ["tb/kokyu_tb_pkg.sv", "sim/fakeram_256x64.sv", "tb/kokyu_lin_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "files": [
+      "tb/kokyu_tb_pkg.sv",
+      "tb/kokyu_lin_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=golden",
+      "+test=adc_reset",
+      "+test=apb_reset",
+      "+test=adc_stop",
+      "+test=calibration",
+      "+test=set_update",
+      "+test=overflow",
+      "+test=corners",
+      "+test=capture",
+      "+test=delays",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kokyu_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/kokyu_lin_func.sdc", "constraints/kokyu_lin_shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/kokyu_lin_func.sdc",
+      "constraints/kokyu_lin_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -195,15 +195,21 @@ Reset of one domain
 ``rst_adc_n`` low resets the whole ``clk_adc`` side (see the specification, "Resets"). It is
 synchronized into ``clk_apb``; while it reads low there, every transfer that is open, or starts,
 ends in its first access cycle with PSLVERR, and no request is raised. A transfer whose
-acknowledge was crossing when the reset began ends with PSLVERR as well, because of the three-cycle
-wait in step 3. After ``rst_adc_n`` rises, the ``clk_adc`` side accepts a request only after it
-has seen the request low, so a request raised before the reset is never performed twice.
+acknowledge is crossing when the reset begins ends either with its correct data or with PSLVERR
+and zero data, never with zero data alone, because of the three-cycle wait in step 3. A transfer
+that ends five or more ``clk_apb`` cycles after ``rst_adc_n`` falls always ends with PSLVERR.
+After ``rst_adc_n`` rises, the ``clk_adc`` side accepts a request only after it has seen the
+request low, so a request raised before the reset is never performed twice.
 
-``apb_presetn`` low resets the APB slave and its side of the crossing; ``apb_pready`` is low and
-``apb_pslverr`` low while it is low. The ``clk_adc`` side completes a request that it had
-already taken, and the slave, after its reset, waits until it sees the acknowledge low before
-it raises a new request. The first transfer after either reset is accepted and performed
-normally.
+``apb_presetn`` low resets the APB slave and its side of the crossing. Its two synchronizer
+flops delay this by two ``clk_apb`` edges, so from the third edge after ``apb_presetn`` falls
+``apb_pready`` and ``apb_pslverr`` are low until it rises again. The ``clk_adc`` side completes a
+request that it had already taken, and the slave, after its reset, waits until it sees the
+acknowledge low before it raises a new request.
+
+A transfer that starts within three ``clk_apb`` cycles after either reset rises may still see
+the reset through its synchronizer: it then ends with PSLVERR and writes nothing. From the
+fourth cycle on, every transfer is performed normally.
 
 Minimum widths: ``rst_adc_n`` low for 4 ``clk_apb`` cycles and 4 ``clk_adc`` cycles;
 ``apb_presetn`` low for 2 ``clk_apb`` cycles. Release both synchronously to their clock; the

@@ -372,7 +372,8 @@ A reset of ``clk_adc`` alone:
 - ``dout_valid`` falls, and rises again 13 cycles after the new cycle 0;
 - the APB side keeps working and ends every transfer that is open or starts while the reset is
   seen in ``clk_apb`` with PSLVERR and zero read data. A transfer that was in flight when the
-  reset began ends with PSLVERR too (see the interface description, "Reset of one domain").
+  reset began never ends with zero data and no error (see the interface description, "Reset
+  of one domain").
 
 A reset of ``clk_apb`` alone resets the APB slave and its side of the crossing. The sample path
 and the registers keep running. A request that the ``clk_adc`` side had already taken is

@@ -29,3 +29,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# MUTANTS
+
+[[mutants.keep]]
+module = "fakeram_256x64"
+reason = "the SRAM's simulation model stands for the macro; its unknown-value checks are its function"
