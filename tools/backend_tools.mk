@@ -1,0 +1,10 @@
+# CLOCK TREE, ROUTING, ECO, FILL AND VIEWS
+BACKEND_THREADS ?= 4
+BACKEND_PNR ?= REPAIR_DESIGN_OPTIONS=-case_ports laypnr -threads $(BACKEND_THREADS) -no_splash -exit
+BACKEND_LOG_CHECK ?= python3 tools/hooks/check_layout_log.py
+
+# The tree builder spends skew on timing unless it is bounded (ps).
+BACKEND_CTS_OPTIONS ?= -max_skew 40
+
+# GDS MERGE AND PICTURE
+BACKEND_GDS ?= klayout -zz
