@@ -5,7 +5,7 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place trials equiv early check-floorplan ci-flow ci function clean-flow FORCE
+.PHONY: all synth floorplan place trials equiv early check-floorplan ci-flow ci function signoff clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -81,12 +81,18 @@ check-floorplan: $(FLOW_BUILD)/3_place.def
 ci-flow: place equiv early check-floorplan
 
 # CONTINUOUS INTEGRATION
-SIGNOFF_FUNCTION = lock,design,bench
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
 ci: function ci-flow
+
+# SIGN-OFF
+# The whole run judges the routed layout; the project's own checks follow it, and both run
+# even when the other fails, so that every miss is seen.
+signoff: backend
+	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -4,12 +4,11 @@ CHECK_DIR = build/checks
 CHECK_CORNERS = ss tt ff
 
 # FINAL LAYOUT AND VIEWS
-CHECK_FINAL ?= build/back/final
-CHECK_LAYOUT ?= $(CHECK_FINAL)/$(DESIGN).odb
-CHECK_DEF ?= $(CHECK_FINAL)/$(DESIGN).def
-CHECK_NETLIST ?= $(CHECK_FINAL)/$(DESIGN).v
-CHECK_SPEF ?= $(CHECK_FINAL)/$(DESIGN)_CORNER.spef
-CHECK_VIEW ?= $(CHECK_FINAL)/$(DESIGN)_CORNER.lib
+CHECK_LAYOUT ?= build/back/6_final.odb
+CHECK_DEF ?= build/back/6_final.def
+CHECK_NETLIST ?= build/back/views/$(DESIGN).v
+CHECK_SPEF ?= build/back/views/$(DESIGN)_CORNER.spef
+CHECK_VIEW ?= build/back/views/$(DESIGN)_CORNER.lib
 CHECK_VIEW_SDC ?= build/back/views/constraints/$(DESIGN)_func.sdc
 CHECK_SYNTH ?= $(FLOW_BUILD)/synth/$(DESIGN).v
 

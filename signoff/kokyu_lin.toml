@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/kokyu_lin.v"
-def = "build/back/final/kokyu_lin.def"
-gds = "build/back/final/kokyu_lin.gds"
+def = "build/back/6_final.def"
+gds = "build/back/6_final.gds"
 
 # MODES
 
@@ -35,3 +35,36 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[mutants.keep]]
 module = "fakeram_256x64"
 reason = "the SRAM's simulation model stands for the macro; its unknown-value checks are its function"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word addressed, protection is not used, and no register has bits above 19"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req_q", "u_apb_cdc.ack_q"]
+reason = "request and acknowledge levels of the APB four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_apb_cdc.u_adc_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the clk_adc reset is also seen in clk_apb, through a plain two-flop chain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.req_write_q", "u_apb_slave.req_addr_q", "u_apb_slave.req_wdata_q"]
+to = ["u_apb_cdc.cmd_write_q", "u_apb_cdc.cmd_addr_q", "u_apb_cdc.cmd_wdata_q"]
+reason = "the command word is held while the request is high and loaded through a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rsp_rdata_q", "u_reg_file.rsp_error_q"]
+to = ["u_apb_slave.rdata_q", "u_apb_slave.rsp_error_q"]
+reason = "the response is held while the acknowledge is high and loaded when the synchronized acknowledge rises"
