@@ -263,11 +263,23 @@ module kokyu_lin_tb;
     mon_allowed.push_back(value);
   endfunction
 
+  // COMMIT ACROSS A DECISION CYCLE
+  // While a COMMIT transfer is open across a decision cycle, a second model takes the commit
+  // at that decision cycle, and the bench later keeps whichever model the registers agree with.
+  kokyu_ref early_model;
+  bit commit_open;
+  int fork_block;
+  realtime adc_edge_time;
+  real adc_cycle_ns;                   // period as simulated, after rounding to the time precision
+
   // PER-CYCLE WORK
   always @(posedge clk_adc) begin
     int pins[4];
     bit [63:0] word;
     adc_edges++;
+    if (adc_edges == 3)
+      adc_cycle_ns = $realtime - adc_edge_time;
+    adc_edge_time = $realtime;
     if (model.started && !model.in_reset)
       check_outputs();
     else if (model.started && model.in_reset) begin
@@ -279,7 +291,14 @@ module kokyu_lin_tb;
     end
     for (int k = 0; k < 4; k++)
       pins[k] = raw_pin(k);
+    if (commit_open && early_model == null && !model.in_reset && model.next_pos() == 24) begin
+      early_model = new model;
+      early_model.pending = 1;
+      fork_block = model.block_cnt;
+    end
     model.clock_edge(rst_adc_n === 1'b1, pins);
+    if (early_model != null)
+      early_model.clock_edge(rst_adc_n === 1'b1, pins);
     snap_ring[adc_edges % 32] = model.snapshot();
     if (mon_open) begin
       if (model.in_reset)
@@ -717,6 +736,8 @@ module kokyu_lin_tb;
     checked_codes = 0;
     rst_rise_time = 0;
     rst_fall_time = 0;
+    commit_open = 0;
+    early_model = null;
     for (int k = 0; k < 4; k++)
       for (int i = 0; i < 16; i++)
         obs_dith[k][i] = 0;

@@ -246,6 +246,27 @@
 
     $display("reset against a read: %0d of 36 arrivals ended with PSLVERR, %0d ended normally up to %0.1f ns after the fall",
              refused, completed_late, latest_end);
+
+    // a read of an unmapped offset, whose own response is an error, swept the same way
+    for (int offset = 0; offset < 36; offset++) begin
+      fork
+        apb_xfer(0, 16'h004, 0, 4'h0, 0, data, err, waits);
+        begin
+          @(posedge clk_apb);
+          repeat (3 * offset) @(posedge clk_adc);
+          rst_adc_n <= 0;
+          rst_fall_time = $realtime;
+        end
+      join
+      if (err !== 1'b1 || data !== 32'd0)
+        fail($sformatf("offset %0d: unmapped read gave PSLVERR %b data %h", offset, err, data));
+      while ($realtime < rst_fall_time + 6 * APB_PERIOD)
+        @(posedge clk_apb);
+      @(posedge clk_adc);
+      rst_adc_n <= 1;
+      rst_rise_time = $realtime;
+      apb_wait(8);
+    end
     $display("first transfer after a release refused %0d times", first_refused);
     if (refused == 0 || refused == 36)
       fail("the sweep missed the acknowledge");
@@ -442,6 +463,7 @@
     coef_set_t set;
     int commits;
     logic [31:0] data;
+    commit_sweep();
     busy_adc();
     set = traffic_set(9);
     load_set(set);
@@ -523,6 +545,148 @@
     wait_blocks(1);
   endtask
 
+  // COMMIT ACROSS THE DECISION CYCLE
+  // SET_BLOCK and COMMIT_PENDING are read after the set cycle of the block whose decision cycle
+  // met the open COMMIT, and the model that agrees with both is kept.
+  task automatic settle_commit(output bit early);
+    logic [31:0] set_block;
+    logic [31:0] status;
+    logic err;
+    int waits;
+    bit main_ok;
+    bit early_ok;
+    early = 0;
+    if (early_model == null)
+      return;
+    while (model.block_cnt == fork_block && model.pos < 48)
+      @(posedge clk_apb);
+    if (model.block_cnt != fork_block)
+      fail("bench: COMMIT settled after its block");
+    apb_xfer(0, 16'h018, 0, 4'h0, 0, set_block, err, waits);
+    apb_xfer(0, 16'h008, 0, 4'h0, 0, status, err, waits);
+    if (model.block_cnt != fork_block && model.pos >= 24)
+      fail("bench: COMMIT settled after the next decision cycle");
+    main_ok = set_block == 32'(model.set_block) && status[1] == model.pending;
+    early_ok = set_block == 32'(early_model.set_block) && status[1] == early_model.pending;
+    if (early_ok && !main_ok) begin
+      model = early_model;
+      early = 1;
+    end else if (!main_ok)
+      fail($sformatf("COMMIT across block %0d: SET_BLOCK %0d and COMMIT_PENDING %b fit neither block",
+                     fork_block, set_block, status[1]));
+    early_model = null;
+  endtask
+
+  // time from now to the edge that starts the next decision cycle
+  function automatic real decision_lead();
+    int cycles;
+    cycles = (model.pos < 24) ? 24 - model.pos : model.block_len() - model.pos + 24;
+    return adc_edge_time + cycles * adc_cycle_ns - $realtime;
+  endfunction
+
+  // One low phase of clk_adc is stretched, so that a clk_apb edge comes exactly lead ns before
+  // the next decision cycle; the bench then waits for that edge. A longer cycle only relaxes timing.
+  task automatic place_decision(input real lead);
+    real stretch;
+    realtime start;
+    @(posedge clk_apb);
+    stretch = lead - decision_lead();
+    stretch = stretch - 10.0 * $floor(stretch / 10.0);
+    start = $realtime + decision_lead() + stretch - lead;
+    @(negedge clk_adc);
+    adc_clock_on = 0;
+    #(adc_period / 2.0 + stretch);
+    adc_clock_on = 1;
+    while ($realtime < start - 0.01)
+      @(posedge clk_apb);
+    if (decision_lead() < lead - 0.01 || decision_lead() > lead + 0.01)
+      fail($sformatf("bench: decision cycle %0.3f ns ahead, wanted %0.3f", decision_lead(), lead));
+  endtask
+
+  task automatic commit_across(output bit early);
+    logic [31:0] data;
+    logic err;
+    int waits;
+    commit_open = 1;
+    apb_xfer(1, 16'h00c, 1, 4'hf, 0, data, err, waits);
+    commit_open = 0;
+    if (err !== 1'b0)
+      fail("COMMIT across the decision cycle ended with PSLVERR");
+    settle_commit(early);
+  endtask
+
+  task automatic wait_block_pos(input int block, input int position);
+    while (model.in_reset || model.block_starts < block || (model.block_starts == block && model.pos < position))
+      @(posedge clk_apb);
+  endtask
+
+  // The input keeps c1, e1 and the dither code where G1, GD and A3 change no output, so the
+  // block that takes a commit shows in SET_BLOCK, STATUS and the active set only.
+  task automatic commit_sweep();
+    coef_set_t set;
+    int block;
+    real late_lead;
+    real early_lead;
+    int early_count;
+    real lead;
+    bit early;
+    source = SRC_DIRECT;
+    direct_hold = all_lanes(raw_word(0, 0, 25));
+    kokyu_ref::default_set(set);
+    set.blog2 = 9;
+    set.cal_en = 1;
+    set.dither_en = 0;
+    load_set(set);
+    reg_write(16'h040, 32'h0c000);
+    reg_write(16'h04c, 32'h01000);
+    reg_write(16'h050, 32'h0c400);
+
+    // a COMMIT whose transfer starts 17 to 30 ns before the decision cycle
+    early_count = 0;
+    late_lead = -1.0;
+    early_lead = 1.0e9;
+    for (int point = 0; point < 27; point++) begin
+      lead = 17.0 + 0.5 * point;
+      wait_block_pos(model.block_starts, 48);
+      place_decision(lead);
+      block = model.block_starts + (model.pos < 24 ? 0 : 1);
+      commit_across(early);
+      if (early) begin
+        $display("COMMIT %0.1f ns before the decision cycle applied in its block", lead);
+        early_count++;
+        early_lead = (lead < early_lead) ? lead : early_lead;
+      end else begin
+        $display("COMMIT %0.1f ns before the decision cycle applied in the next block", lead);
+        late_lead = (lead > late_lead) ? lead : late_lead;
+      end
+      wait_block_pos(block + 1, 48);
+      reg_check(16'h018);
+      reg_check(16'h080);
+      reg_check(16'h008);
+    end
+    if (early_count == 0 || early_count == 27)
+      fail("the COMMIT sweep missed the decision cycle");
+    else if (late_lead > early_lead)
+      fail($sformatf("COMMIT %0.1f ns ahead applied in this block, %0.1f ns ahead in the next", early_lead, late_lead));
+
+    // a second COMMIT between the decision cycle and the set cycle is a new commit
+    wait_block_pos(model.block_starts, 48);
+    reg_write(16'h00c, 1);
+    place_decision((late_lead + early_lead) / 2.0 - 4.0 * adc_cycle_ns);
+    block = model.block_starts + (model.pos < 24 ? 0 : 1);
+    commit_across(early);
+    if (early)
+      fail("COMMIT after the decision cycle joined the pending commit");
+    wait_safe();
+    reg_write(16'h040, 32'h0d000);
+    reg_check(16'h008);
+    wait_block_pos(block + 1, 48);
+    reg_check(16'h018);
+    reg_check(16'h080);
+    reg_check(16'h008);
+    source = SRC_ADC;
+  endtask
+
   // 8. ACCUMULATOR SATURATION AT THE LONGEST BLOCK
   // With the dither off every sign is +1, and a residue held at full scale adds -2^23 a cycle
   // to CUB_P, which leaves the 40-bit range after 2^16 cycles of the first half block.
@@ -568,6 +732,70 @@
       fail("ACC_OVF not cleared by a write of 1");
     if (model.sat_low == 0)
       fail("output never saturated");
+    status_clear_sweep();
+  endtask
+
+  // A clk_adc low phase is stretched so that a clk_apb edge comes exactly `after` ns after a
+  // clk_adc edge, and the bench waits for that edge.
+  task automatic align_apb(input real after);
+    real stretch;
+    realtime start;
+    @(posedge clk_apb);
+    start = $realtime + 20.0;
+    stretch = start - adc_edge_time - after;
+    stretch = stretch - adc_cycle_ns * $floor(stretch / adc_cycle_ns);
+    @(negedge clk_adc);
+    adc_clock_on = 0;
+    #(adc_period / 2.0 + stretch);
+    adc_clock_on = 1;
+    while ($realtime < start - 0.01)
+      @(posedge clk_apb);
+    if ($realtime - adc_edge_time < after - 0.01 || $realtime - adc_edge_time > after + 0.01)
+      fail($sformatf("bench: clk_apb edge %0.3f ns after clk_adc, wanted %0.3f", $realtime - adc_edge_time, after));
+  endtask
+
+  // CUB_P rests at its lower limit with a zero input. One sample above zero and one at full
+  // scale make it saturate in exactly one cycle, which is swept in steps of one cycle across a
+  // STATUS write that clears ACC_OVF. The clear's own cycle is not known to the bench, so the
+  // flag must read 0 up to one offset and 1 from the next on, and the model takes what it reads.
+  task automatic status_clear_sweep();
+    logic [31:0] data;
+    logic err;
+    int waits;
+    int first_set;
+    int last_clear;
+    first_set = 99;
+    last_clear = -1;
+    for (int offset = 18; offset < 44; offset++) begin
+      if (model.acc[2] != ACC_MIN || model.pos >= (model.block_len() >> 1) - 2000)
+        fail("bench: CUB_P left its limit before the STATUS sweep");
+      align_apb(0.3);
+      for (int i = 0; i < offset; i++)
+        direct_queue.push_back(all_lanes(16'h0000));
+      direct_queue.push_back(all_lanes(raw_word(0, 0, 100)));
+      direct_queue.push_back(all_lanes(raw_word(-8, -4, -256)));
+      direct_queue.push_back(all_lanes(16'h0000));
+      apb_wait(2);
+      apb_xfer(1, 16'h008, 32'h1, 4'hf, 0, data, err, waits);
+      if (err !== 1'b0)
+        fail("STATUS write in the sweep ended with PSLVERR");
+      apb_xfer(0, 16'h008, 0, 4'h0, 0, data, err, waits);
+      if (err !== 1'b0)
+        fail("STATUS read in the sweep ended with PSLVERR");
+      model.acc_ovf = data[0];
+      if (data[0] === 1'b1) begin
+        first_set = (offset < first_set) ? offset : first_set;
+        reg_write(16'h008, 32'h1);
+        reg_check(16'h008);
+      end else
+        last_clear = offset;
+    end
+    $display("STATUS sweep: ACC_OVF cleared with the full-scale sample up to %0d cycles after the aligned edge, set from %0d",
+             last_clear, first_set);
+    if (last_clear < 0 || first_set == 99)
+      fail("the STATUS sweep missed the saturating cycle");
+    else if (last_clear > first_set)
+      fail("ACC_OVF outcome not monotonic across the STATUS sweep");
   endtask
 
   // 9. E1 AND COEFFICIENT CORNERS

@@ -254,6 +254,13 @@ package kokyu_tb_pkg;
       return 1 << active.blog2;
     endfunction
 
+    // pos of the cycle that the next edge starts, -1 when that edge resets or starts cycle 0
+    function int next_pos();
+      if (!sync2 || cyc < 0)
+        return -1;
+      return (pos == block_len() - 1) ? 0 : pos + 1;
+    endfunction
+
     function int next_delay();
       int next_pos;
       next_pos = (pos == block_len() - 1) ? 0 : pos + 1;
