@@ -91,8 +91,10 @@ ci: function ci-flow
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen.
+SIGNOFF_OPTIONS ?=
+
 signoff: backend
-	signoff run signoff/$(DESIGN).toml; status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk_adc -period 888.8 [get_ports clk_adc]
+set adc_period 888.8
+create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -35,7 +36,7 @@ set_output_delay {*}$apb_edge -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # WEST EDGE, RESET AND SCAN
-set adc_half [expr {0.5 * 888.8}]
+set adc_half [expr {0.5 * $adc_period}]
 set apb_half [expr {0.5 * 10000}]
 set adc_inputs [get_ports {rst_adc_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$adc_edge -max $adc_half $adc_inputs

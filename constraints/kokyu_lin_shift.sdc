@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk_adc -period 10000 [get_ports clk_adc]
+set adc_period 10000
+create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
 create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

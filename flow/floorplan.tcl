@@ -5,7 +5,13 @@ read_sdc $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# SYNTHESIZED AREA
+# OUTLINE
+set width $die_width
+set height $die_height
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $edge_margin $width [expr {$height - $edge_margin}]" -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# UTILIZATION
 # Flops count at the area of their scan twin, since they are swapped before placement.
 set cell_area 0.0
 set macro_area 0.0
@@ -23,16 +29,9 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-
-# OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {$width_step * ceil(sqrt($core_area / $aspect_ratio) / $width_step)}]
-set height [expr {$height_step * ceil($aspect_ratio * $width / $height_step)}]
+puts "Outline: [format %.3f $width] x [format %.3f $height] um, frozen with the RTL"
 puts "Outline: cells [format %.1f $cell_area] um2 (scan flops included), [llength $macros] SRAMs [format %.1f $macro_area] um2"
-puts "Outline: at [expr {round(100 * $utilization)}]% the core needs [format %.1f $core_area] um2, so [format %.3f $width] x [format %.3f $height] um at 1:$aspect_ratio"
 puts "Outline: starting utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]%"
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
-source $platform/openRoad/make_tracks.tcl
 
 # SRAMS
 # West SRAMs are mirrored so that their pin edge faces the lane columns. Each pair is split
@@ -110,6 +109,20 @@ foreach inst $macros {
   foreach other [$block getInsts] {
     if {![[$other getMaster] isBlock] && [channel_member [$other getName] $lane]} {
       $group addInst $other
+      incr members
+    }
+  }
+
+  # Synthesis leaves some gates on the SRAM pins outside the capture stages, and these piled up
+  # at the mouth of the channel. Every gate on an SRAM data pin that has no fence yet joins it.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[sta::is_clock [sta::find_pin [$iterm getName]]]} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] || [$cell getGroup] ne "NULL"} continue
+      $group addInst $cell
       incr members
     }
   }

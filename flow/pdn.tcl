@@ -19,8 +19,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M8 runs parallel to M6, so M5 reaches it by stacked cuts between the M6 pairs, with no M7
 # straps. Cuts above M6 need the kit's pitch, as the generator's default arrays break the via
-# spacing rules there.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# spacing rules there. The stack leaves an M6 patch as tall as its cut array, across the
+# direction of M6, and the deck allows M6 at most 0.64 um in height (M6.W.2). Seven rows of cuts
+# keep the patch at 0.52 um, where an array over the whole 1.2 um strap drew 1.15 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRIDS
@@ -32,3 +34,38 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# PIN CLEARANCE
+# The generator cuts a strap short where it would cover a pin, and the router then cannot reach
+# that pin. Every pin must keep its clearance from the straps on its layer.
+set straps [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      dict lappend straps [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $net]
+    }
+  }
+}
+set clearance [expr {round($pin_strap_clearance * $dbu)}]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $straps $layer]} continue
+      foreach strap [dict get $straps $layer] {
+        lassign $strap x0 y0 x1 y1 net
+        if {$x0 < [$box xMax] + $clearance && [$box xMin] < $x1 + $clearance &&
+            $y0 < [$box yMax] + $clearance && [$box yMin] < $y1 + $clearance} {
+          lappend crowded "[$bterm getName] ($net on $layer)"
+        }
+      }
+    }
+  }
+}
+if {[llength $crowded]} {
+  error "[llength $crowded] pins lie within $pin_strap_clearance um of a strap: [join [lsort -unique $crowded] {, }]"
+}
+puts "Pins: none within $pin_strap_clearance um of a strap"

@@ -16,11 +16,54 @@ global_placement -timing_driven -incremental -density $place_density
 write_db $build_dir/3_2_scan.odb
 write_def $build_dir/3_2_scan.def
 
+# PORT BUFFERS
+# Every port that switches gets a buffer between it and the logic, and the clock ports get the
+# root of their tree.
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set cell [get_lib_cells -quiet -of_objects [get_cells [[[lindex $iterms 0] getInst] getName]]]
+    if {[llength $iterms] > 1 || $cell eq "" || ![get_property $cell is_buffer]} { lappend ports [get_full_name $port] }
+  }
+  return $ports
+}
+buffer_ports -inputs -outputs
+
 # REPAIR
 # scan_en is held by case analysis, and the layout tool may need an option of its own to
 # buffer such a port; the tool include passes it.
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
+
+# CASE PORT BUFFERS
+# buffer_ports leaves out the ports under case analysis (scan_en). Their trees are built from
+# the port by the repair above, so each gets its port buffer only now, ahead of the whole tree,
+# held with dont_touch so that no repair takes it out.
+set case_values [dict create]
+set port_index 0
+foreach port [unbuffered_ports] {
+  dict set case_values $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+  set net [get_full_name [get_nets -of_objects [get_ports $port]]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -buffer_name port_buffer_$port_index \
+    -net_name port_net_$port_index]
+  set_dont_touch $buffer
+  puts "Port buffer for $port: [get_full_name $buffer]"
+  incr port_index
+}
+
+# These trees switch in shift, but the case analysis of the functional mode hides their slews
+# from repair, and sign-off found scan enable pins 90 ps over the limit. They are repaired once
+# with the case analysis lifted, and with a fifth of the limit in hand, because a leaf that met
+# it on estimated wires came out 25 ps over once routed.
+dict for {port value} $case_values { unset_case_analysis [get_ports $port] }
+estimate_parasitics -placement
+repair_design {*}$repair_design_options -slew_margin 20
+dict for {port value} $case_values { set_case_analysis $value [get_ports $port] }
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
@@ -28,8 +71,11 @@ detailed_placement
 check_placement
 
 # CHECKS
-# The flow stops on an unconstrained endpoint, a misplaced SRAM or an open supply pin.
+# The flow stops on an unconstrained endpoint, a port without its buffer, a misplaced SRAM or an
+# open supply pin.
 set block [ord::get_db_block]
+set bare [unbuffered_ports]
+if {[llength $bare]} { error "[llength $bare] ports have no buffer: [join $bare {, }]" }
 set dbu [$block getDefUnits]
 file mkdir $build_dir/reports
 check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $build_dir/reports/check_setup.txt

@@ -12,9 +12,17 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DL
   DFFHQN*_R DFFHQN*_SL SDFH*_R SDFH*_SL ICG*_R ICG*_SL}
 
 # FLOORPLAN
+# The outline is frozen with the RTL. At FIR_TAPS 4 the cells took 7824.2 um2 (flops at the area
+# of their scan twins) and the four SRAMs 2809.0 um2. At 53% utilization they need 20062.6 um2,
+# so 126.69 um of width at 1:1.25, rounded up to a multiple of 0.432 um (site and M3 to M5
+# pitches). The height of 1.25 times that is rounded up to a multiple of 2.16 um (row and M4).
 set utilization 0.53
 set aspect_ratio 1.25                  ;# height over width
-set width_step 0.432                   ;# common multiple of the site and M3 to M5 pitches
+set die_width 127.008
+set die_height 159.840
+# Rows stop one row short of the south and north edges. A rail on the edge of the core is
+# centred on it, so with rows up to the die edge half of the outer rails lay outside the die.
+set edge_margin 0.27
 set height_step 2.16                   ;# common multiple of the row height and M4 pitch
 set sram_channel 5.4                   ;# rows on the pin side of each SRAM
 set sram_halo_x 0.54
@@ -33,8 +41,14 @@ set pin_file flow/pin_order.csv
 set pin_length 0.192
 
 # POWER GRID
+# The M5 pitch is seven edge pin pitches (0.768 um) and lies on the M5 tracks, so every strap
+# pair meets a lane's pin column at the same place. The pin-order file moves the columns of lanes
+# 1 and 3 and dout_valid by whole tracks off their anchors, so that the pairs fall between pins.
+# The offset keeps the pairs 1.4 um or more from the edges of the SRAM channels, where routes
+# crowd past the SRAM corners. A pair 0.4 um inside lane 0 overflowed global routing there.
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.376 offset 4.812}
+set pin_strap_clearance 0.072          ;# from an edge pin to a supply strap on its layer
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m8 {width 1.2 spacing 1.0 pitch 21.6 offset 1.8}   ;# between the M6 pairs
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}

@@ -337,7 +337,7 @@ def check_chains(design, settings):
                     ports.append(pin)
                 elif pin == "SI":
                     flops.append(inst)
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", masters[inst]):
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", masters[inst]):
                     todo.append(net_of.get((inst, "Y")))
         return flops, ports
 
