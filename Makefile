@@ -62,7 +62,7 @@ PLACE_INPUTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.
 $(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/2_floorplan.def FORCE
 	$(call input_stamp,$(PLACE_INPUTS))
 
-$(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/stamps/place
+$(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_place.v &: $(FLOW_BUILD)/stamps/place
 	$(call run_layout,flow/place.tcl,$(FLOW_BUILD)/3_place.log)
 	@cat $(FLOW_BUILD)/reports/place_summary.txt
 

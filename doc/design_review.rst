@@ -26,14 +26,14 @@ First review
      - The correlators take the dither-free corrected stage-1 residue ``t`` and its cube. Each
        sum has zero mean exactly when its coefficients are right (specification,
        "Calibration").
-     - Model study ``converge`` (start wrong, converge; start right, stay within one step);
-       bench run ``calib``.
+     - Model studies ``converge`` and ``idle`` (start wrong and converge; start right and stay within one step with an idle input);
+       bench run ``calibration``.
    * - R2
      - The cubic term on the back-end residue ``r`` cannot correct the stage-1 amplifier
        (``e1 = 0`` and ``e1 = 1024`` both give ``r = 0``).
      - high
      - The cube chain takes ``e1 = c2*2^9 + r``.
-     - Model study ``converge`` with a stage-1 cubic error; bench runs ``calib`` and
+     - Model study ``converge`` with a stage-1 cubic error; bench runs ``calibration`` and
        ``workload`` (ADC with cubic error, every sample against the model).
    * - R3
      - ``e1 = {c2, r}`` as a concatenation gives +511 for ``c2 = 0, r = -1``.
@@ -53,7 +53,7 @@ First review
      - medium
      - Every coefficient is loaded at its stage of use when the sample of the set cycle reaches
        it. The interface description names the first sample of a new set.
-     - Bench runs ``coef_update`` and ``golden`` (commits under traffic, every sample checked).
+     - Bench runs ``set_update`` and ``golden`` (commits under traffic, every sample checked).
    * - R6
      - A reset of ``clk_adc`` alone breaks APB transfers: wrong read data without error, a
        repeated write, or a hung bus with ``clk_adc`` stopped.
@@ -61,13 +61,13 @@ First review
      - ``rst_adc_n`` is synchronized into ``clk_apb``; transfers end with PSLVERR while it is
        seen; the ``clk_adc`` side waits for the request to go low after reset; a 64-cycle
        timeout ends any transfer.
-     - Bench runs ``reset_adc``, ``reset_apb`` and ``clk_stop``.
+     - Bench runs ``adc_reset``, ``apb_reset`` and ``adc_stop``.
    * - R7
      - A synchronous reset is lost behind a closed clock gate, so gated registers keep X or old
        values after reset.
      - high
      - Every clock gate's enable includes its domain's reset.
-     - Four-state simulation after reset with all enables low; bench run ``reset_adc``
+     - Four-state simulation after reset with all enables low; bench run ``adc_reset``
        (register reset values after a mid-traffic reset).
    * - R8
      - ``s*r^3`` sums wrap a 40-bit accumulator after 8,192 cycles.
@@ -139,7 +139,7 @@ Second review
      - high
      - After the synchronized acknowledge the slave takes the data and waits three more
        ``clk_apb`` cycles, and ends with PSLVERR if the synchronized reset was seen.
-     - Bench run ``reset_adc`` (the reset swept across the acknowledge window).
+     - Bench run ``adc_reset`` (the reset swept across the acknowledge window).
    * - S3
      - Firmware and the sequencer both write coefficients with no commit point, so a block can
        run with half a restored set, and a firmware write can be lost to a step.
@@ -147,12 +147,12 @@ Second review
      - Firmware writes a shadow set and commits it with one bit. The commit replaces the whole
        set at the next set cycle and drops that block's steps. Block boundaries run with
        calibration off.
-     - Bench run ``coef_update``; interface description, "Requests that meet".
+     - Bench run ``set_update``; interface description, "Requests that meet".
    * - S4
      - Four instances with their own reset synchronizers can leave reset one cycle apart, which
        moves ``dout_valid`` and breaks phase coherence.
      - medium
      - ``rst_adc_n`` is released synchronously to ``clk_adc`` and timed as an input, so every
        instance leaves reset at the same edge. Assertion stays asynchronous.
-     - Constraints (``rst_adc_n`` input delay in ``func``); bench run ``reset_adc``
+     - Constraints (``rst_adc_n`` input delay in ``func``); bench run ``adc_reset``
        (``dout_valid`` 13 cycles after cycle 0).
