@@ -67,7 +67,7 @@ First review
        values after reset.
      - high
      - Every clock gate's enable includes its domain's reset.
-     - Four-state simulation after reset with all enables low; bench run ``adc_reset``
+     - Four-state run after reset with every gate enable held low (``make check-reset``); bench run ``adc_reset``
        (register reset values after a mid-traffic reset).
    * - R8
      - ``s*r^3`` sums wrap a 40-bit accumulator after 8,192 cycles.
@@ -87,7 +87,7 @@ First review
      - high
      - LVT or SLVT clock buffers and gates, clock wires estimated on M5, entry taken to the
        centre before branching.
-     - Clock insertion and skew report at every corner (``scripts/clock_report.tcl``).
+     - Clock insertion and skew report at every corner (``make check-clock``).
    * - R11
      - The FIR wrap from lane 3 to lane 0 shared a cycle with half a product.
      - medium
