@@ -94,7 +94,7 @@ ci: function ci-flow
 SIGNOFF_OPTIONS ?=
 
 signoff: backend
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
