@@ -60,19 +60,19 @@ and a write takes ``pwdata[17:0]``.
 Control and status
 ~~~~~~~~~~~~~~~~~~
 
-======  ============  ======  =====================================================
-Offset  Name          Access  Fields (reset)
-======  ============  ======  =====================================================
-000     ``ID``        RO      ``[31:8]`` 000100, ``[7:0]`` ``FIR_TAPS``
-008     ``STATUS``    RW1C    ``[0]`` ACC_OVF sticky, write 1 clears (0);
-                              ``[1]`` COMMIT_PENDING, RO (0);
-                              ``[2]`` CAP_BUSY, RO (0); ``[3]`` CAP_DONE, RO (0);
-                              ``[5:4]`` active dither shift, RO (0)
-00C     ``COMMIT``    WO      ``[0]`` write 1: commit the shadow set; reads 0
-014     ``BLOCK_CNT``  RO     ``[15:0]`` block counter (0)
-018     ``SET_BLOCK`` RO      ``[15:0]`` block counter at the last applied commit (0)
-01C     ``CAP_CTRL``  WO      ``[0]`` write 1: arm a capture; reads 0
-======  ============  ======  =====================================================
+======  ==============  ======  =====================================================
+Offset  Name            Access  Fields (reset)
+======  ==============  ======  =====================================================
+000     ``ID``          RO      ``[31:8]`` 000100, ``[7:0]`` ``FIR_TAPS``
+008     ``STATUS``      RW1C    ``[0]`` ACC_OVF sticky, write 1 clears (0);
+                                ``[1]`` COMMIT_PENDING, RO (0);
+                                ``[2]`` CAP_BUSY, RO (0); ``[3]`` CAP_DONE, RO (0);
+                                ``[5:4]`` active dither shift, RO (0)
+00C     ``COMMIT``      WO      ``[0]`` write 1: commit the shadow set; reads 0
+014     ``BLOCK_CNT``   RO      ``[15:0]`` block counter (0)
+018     ``SET_BLOCK``   RO      ``[15:0]`` block counter at the last applied commit (0)
+01C     ``CAP_CTRL``    WO      ``[0]`` write 1: arm a capture; reads 0
+======  ==============  ======  =====================================================
 
 Coefficient set
 ~~~~~~~~~~~~~~~

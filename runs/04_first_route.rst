@@ -15,8 +15,8 @@ Detailed route     +16.1   0      +8.4       -         9
 ECO                +16.1   0      +9.2       -         9
 =================  ======  =====  =========  ========  ==========
 
-A sign-off run of timing and layout groups on this layout (three taps, a scratch configuration)
-failed three items::
+A sign-off run of the timing and layout groups, with a scratch configuration, on the routed
+layout just before (the same flow on the three-tap netlist) failed three items::
 
     FAIL  electrical   fail port_buffers: 127 ports meet logic with no buffer or pad between
     FAIL  slack        fail setup/shift/SS: -4.351 ns (at least 0), rst_adc_n to

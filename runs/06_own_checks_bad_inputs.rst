@@ -8,9 +8,9 @@ repository was changed for them.
 =============================  =========================================  ==============================
 Check                          Bad input                                  What it printed
 =============================  =========================================  ==============================
-Floorplan and scan             placed DEF with ``raw_0[3]`` moved         ``raw_0[3] at x 27.804 and
-(``check_floorplan.py``)       0.96 um east                               dout_0[3] at x 26.844 do not
-                                                                          line up``; exit 1
+Floorplan and scan             placed DEF with ``raw_0[3]`` moved         raw_0[3] and dout_0[3] do not
+(``check_floorplan.py``)       0.96 um east                               line up (27.804 against
+                                                                          26.844 um); exit 1
 Clock insertion and skew       placed database (no tree)                  17,208.7 ps insertion,
                                                                           7,348.3 ps skew; exit 1
 SLVT share                     DEF with every RVT cell renamed SLVT       59.1%; exit 1

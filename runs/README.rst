@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the last column.
+Slack is at SS with 5% OCV and 27 ps uncertainty; hold is the worst of SS and FF. Area is the
+die area. A dash means that the stage did not give the figure.
+
+===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
+Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC              Die um2   Record
+===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
+01   synthesis, 2 to 4 taps    trials      \-      \-    \-        \-        \-               \-        ``01_fir_taps.rst``
+02   global placement, scan    4 taps      +26.8   0     \-        \-        \-               20,301    ``02_first_placement.rst``
+03   clock tree (fenced)       3 taps      \-      \-    \-        \-        \-               18,683    ``03_clock_tree_regions.rst``
+04   routed, GDS               4 taps      +16.1   0     +9.2      0         9 rtr, M6.W.2    20,301    ``04_first_route.rst``
+05   routed, GDS               4 taps      +18     0     +10       0         0                20,301    ``05_layout_cleanup.rst``
+06   own checks, bad inputs    \-          \-      \-    \-        \-        \-               \-        ``06_own_checks_bad_inputs.rst``
+07   whole sign-off            4 taps      +18.1   0     +10.0     0         0                20,301    ``07_first_whole_signoff.rst``
+===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
+
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run.
