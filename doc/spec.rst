@@ -406,9 +406,10 @@ the synthesized cells and the SRAMs, and was fixed at RTL freeze (run 02 of the 
 - standard cells after the scan swap: 7,824.2 um2 (49,755 cells with ``FIR_TAPS`` = 4);
 - four SRAMs of 16.72 x 42.0 um: 2,809.0 um2;
 - core at 53%: (7,824.2 + 2,809.0) / 0.53 = 20,062.6 um2;
-- width ``sqrt(20,062.6 / 1.25)`` = 126.7 um, height 1.25 times that, each rounded up to the
-  placement grid: 127.008 x 159.840 um (20,301 um2, 1:1.259), which gives 52.4% starting
-  utilization.
+- width ``sqrt(20,062.6 / 1.25)`` = 126.69 um, rounded up to a multiple of 0.432 um (site and
+  M3 to M5 pitches): 127.008 um;
+- height 1.25 times that, rounded up to a multiple of 2.16 um (row and M4 pitches): 159.840 um;
+- so 20,301 um2 at 1:1.259, which gives 52.4% starting utilization.
 
 The four lane columns are 20.4 um wide between x 22.66 and 104.35 um. The side strips hold the
 SRAMs (16.72 um) and their 5.4 um channels; the correlators and sequencer share a band from
