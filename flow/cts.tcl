@@ -83,11 +83,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L -sink
   -balance_levels {*}$tree_options
 
 # SRAM CLOCK PINS BACK
-# Each SRAM clock pin hangs on the net that feeds the leaf buffer nearest to it, through a buffer
-# of its own. The SRAM then sits at the registers' depth of the tree, and its 25 fF pin stays off
-# the leaf, which it slowed to 90 ps of slew. BUFx6f gave 57 ps at the pin, so BUFx12f is used.
-proc leaf_nets {net} {
-  set leaves {}
+# Each SRAM clock pin gets a BUFx12f of its own at the pin, so that its 25 fF stays off the tree
+# (on a leaf it gave 90 ps of slew, and BUFx6f gave 57 ps at the pin). The buffer first hangs on
+# the nearest leaf net.
+proc tree_nets {net} {
+  set nets {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue current]
@@ -102,45 +102,42 @@ proc leaf_nets {net} {
         incr registers
       }
     }
-    if {$registers} { lappend leaves $current }
+    lappend nets [list $current $registers]
   }
-  return $leaves
+  return $nets
 }
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
 }
-set sram_index 0
+proc gap_to {iterm box} {
+  lassign [[$iterm getInst] getLocation] x y
+  expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}
+}
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry iterm name
   set pin [$iterm getBBox]
   set leaf [$block findNet $name]
   set distance inf
-  foreach candidate [leaf_nets $leaf] {
-    set driver [net_driver $candidate]
-    if {$driver eq ""} continue
-    lassign [$driver getLocation] x y
-    set gap [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+  foreach candidate [tree_nets $leaf] {
+    lassign $candidate net registers
+    set driver [net_driver $net]
+    if {!$registers || $driver eq ""} continue
+    set gap [gap_to $driver $pin]
     if {$gap < $distance} {
       set distance $gap
-      set leaf $candidate
+      set leaf $net
     }
   }
-  set driver [net_driver $leaf]
-  set feed $leaf
-  if {$driver ne "" && [get_property [get_lib_cells -of_objects [get_cells [$driver getName]]] is_buffer]} {
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} { set feed [$input getNet] }
-    }
-  }
-  $iterm connect $feed
+  $iterm connect $leaf
+  set index [llength $sram_buffers]
   set place [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta::find_pin [$iterm getName]] -location $place \
-    -buffer_name sram_clock_$sram_index -net_name sram_clock_$sram_index
-  incr sram_index
-  puts "[$iterm getName] on [$feed getName], beside [$leaf getName]"
+    -buffer_name sram_clock_$index -net_name sram_clock_$index
+  lappend sram_buffers [list $iterm $name [[net_driver [$iterm getNet]] getInst]]
 }
 
 # CONSTRAINTS ON THE TREE
@@ -149,9 +146,46 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
+# SRAM FEEDS BY ARRIVAL
+# Leaves differ in depth, so no fixed level suits every SRAM. At the slow corner the SRAMs on their
+# nearest leaves came at 180 to 245 ps after the tree, against 200 to 225 ps for the registers, and
+# one level up they came as early as 153 ps after routing. Each buffer is therefore moved to the
+# tree net within 30 um whose arrival, plus the buffer's own delay, comes closest to the registers'
+# mean late arrival.
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock clk_adc -edge_triggered] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set reach [expr {30 * $dbu}]
+foreach entry $sram_buffers {
+  lassign $entry iterm name buffer
+  set input [$buffer findITerm A]
+  set delay [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
+  set feed [$input getNet]
+  set error inf
+  foreach candidate [tree_nets [$block findNet $name]] {
+    set net [lindex $candidate 0]
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver getInst] eq $buffer || [gap_to $driver [$iterm getBBox]] > $reach} continue
+    set arrival [get_property [sta::find_pin [$driver getName]] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set miss [expr {abs($arrival + $delay - $target)}]
+    if {$miss < $error} {
+      set error $miss
+      set feed $net
+    }
+  }
+  $input disconnect
+  $input connect $feed
+  puts [format "%s on %s, %.1f ps off the registers' mean late arrival of %.1f ps" [$iterm getName] [$feed getName] $error $target]
+}
+estimate_parasitics -placement
+
 # TREE REPORT
 # Insertion and skew over the registers alone, midway between early and late arrival as the
-# port budgets count them. SRAM clock pins are left out.
+# port budgets count them. SRAM clock pins are listed apart.
 set port_registers {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
   dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
@@ -162,12 +196,16 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
 proc report_tree {clock corner} {
   set latencies {}
   set at_ports {}
+  set srams {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} continue
     set latency [expr {($early + $late) / 2}]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      lappend srams $latency
+      continue
+    }
     lappend latencies $latency
     if {[dict exists $::port_registers [get_full_name $cell]]} { lappend at_ports $latency }
   }
@@ -178,6 +216,9 @@ proc report_tree {clock corner} {
   foreach latency $at_ports { set spread [expr {max($spread, abs($latency - $mean))}] }
   puts [format "tree %s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, port registers within %.1f of the mean" \
     $clock $corner [llength $latencies] $low $high $mean [expr {$high - $low}] $spread]
+  if {[llength $srams]} {
+    puts [format "tree %s %s: SRAM clock pins at %s ps" $clock $corner [join [lmap latency $srams { format %.1f $latency }] {, }]]
+  }
 }
 
 puts "CLOCK TREE BEFORE REPAIR"

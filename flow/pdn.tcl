@@ -26,12 +26,16 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRIDS
-# M5 straps cross every M4 supply pin of the SRAM and join the core's M6 straps above it.
+# M5 straps cross every M4 supply pin of the SRAM and join the core's M6 straps above it. M6 and
+# M8 are parallel, so without stacks from these straps to M8 the SRAM's 10 mA ran along M6 out of
+# the strip before it could climb, and the drop reached 5.8% at the SRAM centre. The straps here
+# are twice as dense as the core's, and M8 has half the M9 pitch, to spread the stacks.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo "$sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y"
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
-  -pitch [dict get $strap_m5 pitch] -offset $sram_strap_offset
+  -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 pdngen
 

@@ -50,8 +50,9 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.376 offset 4.812}
 set pin_strap_clearance 0.072          ;# from an edge pin to a supply strap on its layer
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m8 {width 1.2 spacing 1.0 pitch 21.6 offset 1.8}   ;# between the M6 pairs
+set strap_m8 {width 1.2 spacing 1.0 pitch 10.8 offset 1.8}   ;# between the M6 pairs
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
+set sram_strap_pitch 2.688            ;# half the core's M5 pitch
 set sram_strap_offset 1.0             ;# keeps M5 straps off the SRAM pin ends
 
 # PLACEMENT
