@@ -15,6 +15,9 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 05   routed, GDS               4 taps      +18     0     +10       0         0                20,301    ``05_layout_cleanup.rst``
 06   own checks, bad inputs    \-          \-      \-    \-        \-        \-               \-        ``06_own_checks_bad_inputs.rst``
 07   whole sign-off            4 taps      +18.1   0     +10.0     0         0                20,301    ``07_first_whole_signoff.rst``
+08   partial sign-off          4 taps      +21.8   0     +9.3      0         0                20,301    ``08_grid_and_sram_clock.rst``
+09   whole sign-off, PASS      4 taps      +21.8   0     +9.3      0         0                20,301    ``09_whole_signoff_pass.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off run.
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run (run 09).
+``kokyu_lin.png`` is that run's routed layout from ``make picture``, scaled to 360 pixels wide.
