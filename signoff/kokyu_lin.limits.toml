@@ -89,3 +89,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# OUTLINE
+# Frozen with the RTL: 127.008 x 159.840 um, from 53% starting utilization at about 1:1.25.
+
+[[goal]]
+figure = "die_area_um2"
+max = 20301.0
