@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M8 are parallel, so without stacks from these straps to M8 the SRAM's 10 mA ran along M6 out of
 # the strip before it could climb, and the drop reached 5.8% at the SRAM centre. The straps here
 # are twice as dense as the core's, and M8 has half the M9 pitch, to spread the stacks.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo "$sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y"
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo "$sram_halo_x $sram_grid_halo_y $sram_halo_x $sram_grid_halo_y"
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
   -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}

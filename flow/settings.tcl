@@ -54,6 +54,10 @@ set strap_m8 {width 1.2 spacing 1.0 pitch 10.8 offset 1.8}   ;# between the M6 p
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
 set sram_strap_pitch 2.688            ;# half the core's M5 pitch
 set sram_strap_offset 1.0             ;# keeps M5 straps off the SRAM pin ends
+# The rows stop sram_halo_y from an SRAM, so the rail between the last row and the halo lies on
+# the halo's edge. The SRAM grid's own halo is one row narrower, so that the core's M5 straps
+# cover that rail and drop vias onto it.
+set sram_grid_halo_y 0.81
 
 # PLACEMENT
 set signal_layers M2-M7
