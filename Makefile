@@ -93,7 +93,7 @@ ci: function ci-flow
 # even when the other fails, so that every miss is seen.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend
+signoff: backend handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 clean-flow:

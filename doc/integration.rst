@@ -4,7 +4,7 @@ Integration notes
 ``kokyu_lin`` is one flat ASAP7 macro that the chip places four times, once per ADC channel. It
 abuts the ADC back end on its south edge and the downconverter on its north edge. This note
 lists what the chip needs to place, power, clock and time it. The views are built by
-``make views`` (see the README).
+``make handoff`` (see the README).
 
 Placement
 ---------

@@ -2,15 +2,17 @@ include tools/backend_tools.mk
 
 FLOW_BUILD ?= build/flow
 BACK_DIR := build/back
+HANDOFF_DIR := build/handoff
 PLACED_DEF ?= $(FLOW_BUILD)/3_place.def
 PLACED_DB ?= $(PLACED_DEF:.def=.odb)
 BACK_SETTINGS := flow/settings.tcl $(wildcard constraints/*.sdc)
 VIEW_CORNERS := ss tt ff
 DESIGN_NAME := kokyu_lin
 
-.PHONY: backend cts groute route eco finish gds picture views FORCE
+.PHONY: backend handoff cts groute route eco finish gds picture views FORCE
 
 backend: gds picture views
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
 cts: $(BACK_DIR)/4_cts.odb
 groute: $(BACK_DIR)/5_1_grt.odb
 route: $(BACK_DIR)/5_2_route.odb
@@ -18,7 +20,7 @@ eco: $(BACK_DIR)/5_3_eco.odb
 finish: $(BACK_DIR)/6_final.odb
 gds: $(BACK_DIR)/6_final.gds
 picture: $(BACK_DIR)/$(DESIGN_NAME).png
-views: $(foreach corner,$(VIEW_CORNERS),$(BACK_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes. Each stamp holds their sums
@@ -73,19 +75,49 @@ $(BACK_DIR)/6_final.gds $(BACK_DIR)/$(DESIGN_NAME).png &: $(BACK_DIR)/6_gds.inpu
 	$(call run_stage,6_gds,$(BACKEND_GDS) -r flow/merge_gds.py -rd design=$(BACK_DIR)/6_final.def \
 	  -rd gds=$(BACK_DIR)/6_final.gds -rd picture=$(BACK_DIR)/$(DESIGN_NAME).png)
 
-# HAND-OFF VIEWS
-# The models are written from a copy of the constraints without set_driving_cell.
-$(BACK_DIR)/views/constraints/%.sdc: constraints/%.sdc
+# HAND-OFF SET
+# Every view that chip integration takes, in one folder. Parasitics and the constraints of both
+# modes are written first, one corner a session, and each timing model is then written from
+# that corner's constraints without set_driving_cell.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(BACK_DIR)/views/$(DESIGN_NAME)_%.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-VIEW_SDC := $(patsubst constraints/%,$(BACK_DIR)/views/constraints/%,$(wildcard constraints/*.sdc))
+HANDOFF_SHARED_SDC := $(foreach part,electrical crossings,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(part).sdc)
 
-define view_rule
-$(eval $(call content_stamp,views_$(1),$(BACK_DIR)/6_final.odb flow/views.tcl flow/settings.tcl $(VIEW_SDC)))
-$(BACK_DIR)/views/$(DESIGN_NAME)_$(1).lib: $(BACK_DIR)/views_$(1).inputs
-	$$(call run_stage,views_$(1),VIEW_CORNER=$(1) VIEW_DIR=$(BACK_DIR)/views \
-	  VIEW_SDC=$(BACK_DIR)/views/constraints/$(DESIGN_NAME)_func.sdc BACK_INPUT=$(BACK_DIR)/6_final.odb \
-	  $(BACKEND_PNR) flow/views.tcl)
+define handoff_rule
+$(eval $(call content_stamp,handoff_$(1),$(BACK_DIR)/6_final.odb flow/handoff.tcl flow/settings.tcl $(wildcard constraints/*.sdc)))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(1).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_$(1).sdc &: $(BACK_DIR)/handoff_$(1).inputs
+	@mkdir -p $(HANDOFF_DIR)
+	$$(call run_stage,handoff_$(1),HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_INPUT=$(BACK_DIR)/6_final.odb \
+	  $(BACKEND_PNR) flow/handoff.tcl)
+
+$(eval $(call content_stamp,views_$(1),$(BACK_DIR)/6_final.odb flow/views.tcl flow/settings.tcl \
+  $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).spef $(BACK_DIR)/views/$(DESIGN_NAME)_func_$(1).sdc \
+  $(foreach part,electrical crossings,$(BACK_DIR)/views/$(DESIGN_NAME)_$(part).sdc)))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib $(if $(filter ss,$(1)),$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME)_lvs.v) &: $(BACK_DIR)/views_$(1).inputs
+	$$(call run_stage,views_$(1),HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_INPUT=$(BACK_DIR)/6_final.odb \
+	  VIEW_SDC=$(BACK_DIR)/views/$(DESIGN_NAME)_func_$(1).sdc $(BACKEND_PNR) flow/views.tcl)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rule,$(corner))))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(BACK_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_pins.csv: flow/pin_order.csv
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	$(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME)_lvs.v $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.csv \
+	$(HANDOFF_SHARED_SDC) \
+	$(foreach corner,$(VIEW_CORNERS),$(foreach kind,.lib .spef,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner)$(kind)) \
+	  $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).sdc))
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES)

@@ -6,10 +6,10 @@ CHECK_CORNERS = ss tt ff
 # FINAL LAYOUT AND VIEWS
 CHECK_LAYOUT ?= build/back/6_final.odb
 CHECK_DEF ?= build/back/6_final.def
-CHECK_NETLIST ?= build/back/views/$(DESIGN).v
-CHECK_SPEF ?= build/back/views/$(DESIGN)_CORNER.spef
-CHECK_VIEW ?= build/back/views/$(DESIGN)_CORNER.lib
-CHECK_VIEW_SDC ?= build/back/views/constraints/$(DESIGN)_func.sdc
+CHECK_NETLIST ?= build/handoff/$(DESIGN).v
+CHECK_SPEF ?= build/handoff/$(DESIGN)_CORNER.spef
+CHECK_VIEW ?= build/handoff/$(DESIGN)_CORNER.lib
+CHECK_VIEW_SDC ?= build/handoff/$(DESIGN)_func_CORNER.sdc
 CHECK_SYNTH ?= $(FLOW_BUILD)/synth/$(DESIGN).v
 
 .PHONY: checks check-clock check-vt check-outline check-pins check-views check-scan check-reset
@@ -40,10 +40,10 @@ check-views: $(foreach corner,$(CHECK_CORNERS),check-views-$(corner))
 check-views-%:
 	@mkdir -p $(CHECK_DIR)/ports
 	@$(call check_timing,scripts/port_timing.tcl,$(CHECK_DIR)/ports/$*_flat.log,CHECK_CORNER=$* CHECK_SIDE=flat \
-	  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(subst CORNER,$*,$(CHECK_SPEF)) CHECK_SDC=$(CHECK_VIEW_SDC) \
+	  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(subst CORNER,$*,$(CHECK_SPEF)) CHECK_SDC=$(subst CORNER,$*,$(CHECK_VIEW_SDC)) \
 	  CHECK_TABLE=$(CHECK_DIR)/ports/$*_flat.txt)
 	@$(call check_timing,scripts/port_timing.tcl,$(CHECK_DIR)/ports/$*_view.log,CHECK_CORNER=$* CHECK_SIDE=view \
-	  CHECK_VIEW=$(subst CORNER,$*,$(CHECK_VIEW)) CHECK_SDC=$(CHECK_VIEW_SDC) \
+	  CHECK_VIEW=$(subst CORNER,$*,$(CHECK_VIEW)) CHECK_SDC=$(subst CORNER,$*,$(CHECK_VIEW_SDC)) \
 	  CHECK_TABLE=$(CHECK_DIR)/ports/$*_view.txt)
 	@python3 scripts/port_timing.py $* $(CHECK_DIR)/ports/$*_flat.txt $(CHECK_DIR)/ports/$*_view.txt
 

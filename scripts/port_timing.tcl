@@ -21,12 +21,17 @@ if {$side eq "flat"} {
   # timed here without its own exceptions too.
   unset_path_exceptions -from [all_inputs]
   unset_path_exceptions -to [all_outputs]
+
+  # The views leave the reset's wire into the clk_apb synchronizer to a chip constraint, so it
+  # is left out here too. A view that carries an arc there fails as one with no flat path.
+  set_disable_timing -from CLK -to D [get_cells u_apb_cdc.u_adc_reset_sync.stage1_q*]
 }
 
 # LIBERTY VIEW
 # The view is linked under a wrapper with the same ports, and timed with the view's drivers, loads
 # and derates. Its clock-to-output tables leave the derates to the level above.
 if {$side eq "view"} {
+  source scripts/corner_libraries.tcl
   set view $::env(CHECK_VIEW)
   read_liberty $view
   set cell [lindex [get_lib_cells */$design] 0]
