@@ -68,3 +68,77 @@ scheme = "qualified"
 from = ["u_reg_file.rsp_rdata_q", "u_reg_file.rsp_error_q"]
 to = ["u_apb_slave.rdata_q", "u_apb_slave.rsp_error_q"]
 reason = "the response is held while the acknowledge is high and loaded when the synchronized acknowledge rises"
+
+# FAULTS
+
+# one clk_adc leaf net of the SS parasitics with fifty times its extracted capacitance
+[[fault]]
+name = "clock_net_cap"
+build = "python3 tests/faults/clock_net_cap.py build/handoff/kokyu_lin_ss.spef"
+command = "make check-clock-ss"
+says = "FAIL clk_adc skew"
+needs = ["build/back/6_final.odb", "build/handoff/kokyu_lin_ss.spef"]
+
+# every second RVT logic cell of the final layout renamed to its SLVT twin
+[[fault]]
+name = "vt_swap"
+build = "python3 tests/faults/vt_swap.py build/back/6_final.def"
+command = "make check-vt"
+says = "vt_share: FAIL SLVT"
+needs = ["build/back/6_final.def"]
+
+# late clock-to-output arc of dout_2[5] 50 ps slower in the SS timing model
+[[fault]]
+name = "shifted_arc"
+build = "python3 tests/faults/shift_arc.py build/handoff/kokyu_lin_ss.lib"
+command = "make check-views-ss"
+says = "FAIL dout_2[5] clk_adc late"
+needs = ["build/back/6_final.odb", "build/handoff/kokyu_lin_ss.spef"]
+
+# scan input of one lane 2 flop left open in the hand-off netlist
+[[fault]]
+name = "cut_scan"
+build = "python3 tests/faults/cut_scan.py build/handoff/kokyu_lin.v"
+command = "make check-scan"
+says = "forks or stops at net"
+needs = ["build/handoff/kokyu_lin.v"]
+
+# scan enable of the same flop tied low, so that the trace passes and the shift breaks chain 5
+[[fault]]
+name = "held_scan_enable"
+build = "python3 tests/faults/tie_scan_enable.py build/handoff/kokyu_lin.v"
+command = "make check-scan"
+says = "scan_shift: FAIL"
+needs = ["build/handoff/kokyu_lin.v"]
+
+# reset term removed from the enable of the active coefficient set's clock gate
+[[fault]]
+patch = "tests/faults/reset_gate.patch"
+command = "make check-reset"
+says = "reset_x: FAIL"
+needs = ["build/flow/synth/kokyu_lin.v"]
+
+# final die made square at the same area
+[[fault]]
+name = "square_die"
+build = "python3 tests/faults/square_die.py build/back/6_final.def"
+command = "make check-outline"
+says = "FAIL aspect"
+needs = ["build/back/6_final.def", "build/flow/synth/kokyu_lin.v"]
+
+# raw_1[0] moved 3.072 um west, out of the lane 1 column, in the placed layout
+# The placement rule is a prerequisite of the check, so its inputs and outputs are copied too.
+[[fault]]
+name = "raw_pin_off_column"
+build = "python3 tests/faults/move_pin.py build/flow/3_place.def 'raw_1[0]' -3.072"
+command = "make check-floorplan"
+says = "is outside the column of lane 1"
+needs = ["build/flow/2_floorplan.def", "build/flow/3_place.def", "build/flow/3_place.odb", "build/flow/3_place.v"]
+
+# dout_2[5] moved one M5 track east in the final layout
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/back/6_final.def 'dout_2[5]' 0.048"
+command = "make check-pins"
+says = "FAIL dout_2[5] is at x"
+needs = ["build/back/6_final.def"]
