@@ -163,6 +163,9 @@
     int waits;
     int refused;
     int completed_late;
+    int unmapped_waits;
+    int cut_short;
+    int full_length;
     realtime latest_end;
     realtime ended;
     busy_adc();
@@ -247,19 +250,30 @@
     $display("reset against a read: %0d of 36 arrivals ended with PSLVERR, %0d ended normally up to %0.1f ns after the fall",
              refused, completed_late, latest_end);
 
-    // a read of an unmapped offset, whose own response is an error, swept the same way
-    for (int offset = 0; offset < 36; offset++) begin
+    // a read of an unmapped offset, whose own response is an error
+    // Stepped by one clk_adc cycle, so that the reset clears the held error response in every
+    // cycle of the acknowledge's crossing and of the slave's three-cycle wait.
+    apb_xfer(0, 16'h004, 0, 4'h0, 0, data, err, unmapped_waits);
+    if (err !== 1'b1 || data !== 32'd0)
+      fail($sformatf("unmapped read gave PSLVERR %b data %h", err, data));
+    cut_short = 0;
+    full_length = 0;
+    for (int offset = 0; offset < 108; offset++) begin
       fork
         apb_xfer(0, 16'h004, 0, 4'h0, 0, data, err, waits);
         begin
           @(posedge clk_apb);
-          repeat (3 * offset) @(posedge clk_adc);
+          repeat (offset) @(posedge clk_adc);
           rst_adc_n <= 0;
           rst_fall_time = $realtime;
         end
       join
       if (err !== 1'b1 || data !== 32'd0)
         fail($sformatf("offset %0d: unmapped read gave PSLVERR %b data %h", offset, err, data));
+      if (waits < unmapped_waits)
+        cut_short++;
+      else if (waits == unmapped_waits)
+        full_length++;
       while ($realtime < rst_fall_time + 6 * APB_PERIOD)
         @(posedge clk_apb);
       @(posedge clk_adc);
@@ -267,6 +281,10 @@
       rst_rise_time = $realtime;
       apb_wait(8);
     end
+    $display("reset against an unmapped read: %0d of 108 arrivals ended early, %0d after the full %0d waits",
+             cut_short, full_length, unmapped_waits);
+    if (cut_short == 0 || full_length == 0)
+      fail("the unmapped read sweep missed the transfer");
     $display("first transfer after a release refused %0d times", first_refused);
     if (refused == 0 || refused == 36)
       fail("the sweep missed the acknowledge");
