@@ -2,61 +2,167 @@ Integration notes
 =================
 
 ``kokyu_lin`` is one flat ASAP7 macro that the chip places four times, once per ADC channel. It
-abuts the ADC back end on its south edge and the downconverter on its north edge. This note
-lists what the chip needs to place, power, clock and time it. The views are built by
-``make handoff`` (see the README).
+abuts the ADC back end on its south edge and the downconverter on its north edge, and takes
+APB, clocks, reset and scan on its west edge. These notes give what the chip needs to place,
+power, clock, reset, test and time it. Figures come from run 10 of the run records unless a
+line says otherwise.
 
-Placement
----------
+Hand-off set
+------------
 
-- Place the four instances in a row at the same orientation (R0), so that the lane columns and
-  the pins line up with the ADC and downconverter pitch. Mirroring an instance reverses its
-  lane order along x and is not allowed.
-- The pin-order file (``flow/pin_order.csv``) gives every pin's edge, layer and position.
-  ``raw_k[i]`` and ``dout_k[i]`` share an x position, so a straight vertical route joins the ADC
-  bit, the block and the downconverter bit.
-- The macro blocks M1 to M7 over its area; route over it only on M8 and M9 where the grid
-  allows.
+``make handoff`` builds the set from the routed database into ``build/handoff/``, with a
+manifest (``MANIFEST.txt``) that names each file, its corner or mode, the stage that wrote it
+and the commit. Nothing in it is committed.
+
+======================================  ==============================================================
+File                                    Content
+======================================  ==============================================================
+``kokyu_lin.gds``                       layout, filled, merged with the standard cells' layouts
+``kokyu_lin.lef``                       abstract: outline, pins, every layer blocked, M9 supply pins
+``kokyu_lin_ss.lib`` (``tt``, ``ff``)   Liberty timing models, one corner each
+``kokyu_lin.v``                         netlist, logic cells and SRAMs only, for timing and simulation
+``kokyu_lin_lvs.v``                     netlist with fill and tap cells and supply pins, for LVS
+``kokyu_lin_ss.spef`` (``tt``, ``ff``)  parasitics of the routed block
+``kokyu_lin_func_ss.sdc`` and others    the block's constraints, one file a mode and corner
+``kokyu_lin_electrical.sdc``            drivers, loads and derates, sourced by each mode's file
+``kokyu_lin_crossings.sdc``             the bounded clock-domain crossings, sourced likewise
+``kokyu_lin_pins.csv``                  the pin-order file
+======================================  ==============================================================
+
+Size and placement
+------------------
+
+The macro is 127.008 x 159.840 um (20,301 um2). Its width is a multiple of the 0.432 um site
+and M3 to M5 track pitch, and its height a multiple of the 2.16 um row and M4 pitch, so an
+instance placed on that grid keeps every pin on a track.
+
+- Place the four instances in one row at R0, at the ADC and downconverter channel pitch. The
+  pitch must be at least the macro's width. Mirroring an instance reverses its lane order
+  along x and is not allowed.
+- The pin-order file gives each pin's edge, layer and offset from its lane's anchor. Each lane's
+  ``raw_k[i]`` and ``dout_k[i]`` share an x position and order (on M5), so a straight vertical
+  route joins the ADC's bit, the macro and the downconverter's bit. The lane columns are 20.1
+  to 20.7 um apart.
+- The south and north pins are M5, the west pins M4. The abstract blocks every layer, M8 and M9
+  included, over the whole macro, so the chip's signals route around it.
 
 Power
 -----
 
-- Supplies are ``VDD`` and ``VSS``, on M9 straps that are the macro's pins. Connect them from the
-  chip's M9 or from the bumps above. The block's own static IR drop is part of the 2% per rail;
-  the chip's grid down to the M9 pins takes the rest, since the two drops add. The run records
-  give the block's share.
-- Each SRAM is taken at 4 mW for the drop analysis.
+- Supplies are ``VDD`` and ``VSS``. The macro's pins are its M9 straps (1.6 um wide at a
+  21.6 um pitch), which the chip's M9 grid or bumps must join along their length. M8 runs under
+  them inside the macro.
+- Static IR drop is shared between the levels, since the drops add. The macro's own drop is
+  0.95% on VDD and 1.11% on VSS of the 0.7 V supply, with every M9 strap held ideal along its
+  length. The chip's grid down to the M9 pins may therefore drop at most 1.05% on VDD and
+  0.89% on VSS, or the chip must analyse both levels together. Each SRAM was taken at 4 mW.
+- Power at the workload (the testbench's sustained run, typical corner) is 62.2 mW, of which
+  28.6 mW in the SRAMs, for each instance.
 
-Clocks and resets
------------------
-
-- ``clk_adc`` is the sample clock divided by four, 1.125 GHz. It enters at mid-height of the
-  west edge. The four instances' ``clk_adc`` pins should be balanced by the chip's tree; the
-  block's own insertion delay is given in the Liberty views.
-- ``clk_apb`` is 100 MHz and asynchronous to ``clk_adc``.
-- ``rst_adc_n`` may be asserted asynchronously, but its release must be synchronous to
-  ``clk_adc`` and reach all four instances before the same edge. The Liberty views carry its
-  setup and hold. This keeps the four channels phase-coherent after every reset.
-- ``apb_presetn`` is released synchronously to ``clk_apb``.
-
-Timing
+Clocks
 ------
 
-- Port budgets are those of the specification ("Timing targets"): ``raw_k`` 320 ps input,
-  ``dith_k`` 320 ps output, ``dout_k`` and ``dout_valid`` 400 ps output, APB 5.0 ns, all
-  counted from the mean clock arrival at the block's registers.
-- Liberty views at SS, TT and FF are written from the routed block, one corner per session and
-  without a driving cell on the clock, so that the chip's hold analysis sees the fast
-  clock-to-output.
-- In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1. The nine scan chains run
-  from ``scan_in[i]`` to ``scan_out[i]``; chain 8 is on ``clk_apb``, the others on ``clk_adc``.
-  The chains invert.
+``clk_adc`` (1.125 GHz, the sample clock divided by four) enters in the 20 um gap at mid-height
+of the west edge, and ``clk_apb`` (100 MHz, asynchronous to ``clk_adc``) beside it. The chip's
+tree must balance the four instances' ``clk_adc`` pins, and should count the macro's own
+insertion delay below, which the Liberty views also carry in their arcs (own clock check,
+run 10).
 
-Firmware
---------
+======  ====================  ===========  =====  ==================  ==================
+Corner  ``clk_adc`` late      Mean         Skew   SRAM clock pins     ``clk_apb`` late
+======  ====================  ===========  =====  ==================  ==================
+SS      211.1 to 241.9 ps     209.2 ps     30.8   229.2 to 233.4 ps   100.4 to 101.3 ps
+TT      157.3 to 181.7 ps     156.8 ps     24.4   172.9 to 174.2 ps   74.8 to 76.0 ps
+FF      127.2 to 147.8 ps     127.2 ps     20.6   140.2 to 141.2 ps   60.6 to 62.0 ps
+======  ====================  ===========  =====  ==================  ==================
 
-- After reset, load ``G2`` and ``GR`` from the foreground measurement, the FIR taps and the
-  dither delay of the channel into the shadow set, then commit. Background calibration is
-  enabled by ``CTRL.CAL_EN`` in a later commit.
-- Lower ``STEP_G`` and ``STEP_A`` once the loop has converged, by reading the active set back,
-  writing it to the shadow set with the smaller steps, and committing.
+The late arrivals carry the 5% late derate, and skew (ps) is their spread over every register
+and SRAM clock pin. The mean is the sign-off command's mean arrival at the registers without
+derate, from which the port budgets count.
+
+Port delays in the block's constraints count from the mean clock arrival at the registers, so
+a chip that delivers the budgets below at the macro's pins meets the block's timing.
+
+Resets
+------
+
+``rst_adc_n`` may be asserted at any time, but must be released synchronously to ``clk_adc``
+and reach all four instances before the same ``clk_adc`` edge, so that the four channels stay
+phase-coherent (KOKYU-LIN interface, "Reset of one domain"). The release is timed in the views
+against ``clk_adc`` only. ``apb_presetn`` is released synchronously to ``clk_apb``. Both have
+minimum widths, given in the interface description.
+
+Scan
+----
+
+Nine scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while ``scan_en`` is 1: chains 0 to
+7 on ``clk_adc`` (1,036 or 1,037 flops each) and chain 8 on ``clk_apb`` (82 flops). The kit's
+scan flop has only an inverted output, so each chain inverts. Both clocks shift at 10 ns
+(``shift`` mode). In functional operation ``scan_en`` must be held at 0. The clock gates'
+test enable is ``scan_en``.
+
+Constraints at the chip
+-----------------------
+
+The chip times each instance through its Liberty view and applies these constraints around
+it.
+
+- Port budgets, counted from the mean clock arrival at the macro's registers: ``raw_k`` arrives
+  within 320 ps, ``dith_k`` is taken with 320 ps of external delay, ``dout_k`` and
+  ``dout_valid`` with 400 ps, and every APB port within 5.0 ns of the 10 ns ``clk_apb`` period.
+  ``rst_adc_n`` and the scan ports have half a period of their clock.
+- ``clk_adc`` and ``clk_apb`` are asynchronous (``set_clock_groups -asynchronous``, or false
+  paths both ways). Every crossing between them is inside the macro and bounded there.
+- The release of ``rst_adc_n`` meets setup and hold at all four instances on the same
+  ``clk_adc`` edge. Time it from the common reset flop to every instance's pin in one analysis,
+  with the views' ``clk_adc`` arcs.
+- ``rst_adc_n`` also enters a two-flop synchronizer on ``clk_apb`` inside the macro. Flat
+  timing bounds the path from the pin to that synchronizer to one ``clk_adc`` period
+  (``set_max_delay`` without clock latency, including the 444 ps input budget), and the views
+  carry no arc for it, because a Liberty arc can only be a check against ``clk_apb``, which is
+  asynchronous to the reset's launch. Inside the macro that wire takes 24 ps and the flop's
+  setup 14 ps at SS, so the chip must bound the reset's arrival at each instance's pin to
+  850 ps after the launching ``clk_adc`` edge, without clock latency::
+
+      set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_pins {*/rst_adc_n}]
+
+  A chip that keeps the 444 ps input budget at the ``clk_adc`` arcs meets this bound with
+  margin.
+- Views against flat timing: each view's port arcs lie within 1.8 ps of flat timing of the
+  routed block at SS, TT and FF (own check, run 10), on exactly the hand-off files.
+
+Registers and firmware
+----------------------
+
+The register map and the APB behaviour are in the KOKYU-LIN interface, sections "Registers"
+and "APB behaviour". After a reset of ``clk_adc``, firmware loads ``G2`` and
+``GR`` from the foreground measurement, the FIR taps and the channel's dither delay into the
+shadow set, and commits it. Background calibration is then enabled by ``CTRL.CAL_EN`` in a
+later commit. Once the loop has converged, firmware lowers ``STEP_G`` and ``STEP_A`` by
+reading the active set back, writing it to the shadow set with the smaller steps and
+committing again.
+
+What rests on estimates
+-----------------------
+
+The SRAM is ``fakeram_256x64``, whose only view is typical and which has no layout. In the GDS
+each SRAM is an empty cell at its LEF pins, so the chip must place the real macro's layout
+there. Its timing arcs carry twice the
+block's derate (10%) at every corner, and its power is the view's typical figure, so every
+SRAM timing and power figure, and the 4 mW a SRAM in the drop analysis, is an estimate. The
+DRC deck ran on sampled windows of the die (run 10), not on the whole of it. Power leaves out
+glitches.
+
+Known weaknesses
+----------------
+
+- With a busy full-scale input, the sign-sign calibration loop wanders about four steps of
+  ``G1`` and ``GD`` at the coarse steps, and needs a firmware step change with averaged
+  readbacks. ``A3`` is weakly observable, partly because ``t8`` keeps only ``t >>> 6``, and no
+  input held it within one step (specification, "Convergence").
+- ``AUTO_SCALE`` has no hysteresis: in the model's calibration scenario the dither shift
+  toggled 15 times in 16 blocks.
+- The mutant survivors are listed with their reasons in the testbench notes (KOKYU-LIN
+  testbench, "Mutant survivors"). One of them, an acknowledge that keeps its value through a
+  ``clk_adc`` reset, changes only the number of wait states of the first transfer after that
+  reset, which the interface leaves open.
