@@ -2,16 +2,16 @@ name,figure,value
 kokyu_lin,bench_cycles,24916
 kokyu_lin,bench_latency_cycles,13
 kokyu_lin,bench_samples_per_cycle,4
-kokyu_lin,cell_area_um2,8420.68
+kokyu_lin,cell_area_um2,8424.35
 kokyu_lin,core_area_um2,20232.4
 kokyu_lin,die_area_um2,20301
 kokyu_lin,excepted_endpoints,276
 kokyu_lin,exceptions,12
-kokyu_lin,hold_slack_ns,0.009317
+kokyu_lin,hold_slack_ns,0.009288
 kokyu_lin,max_delays_ns,10.8888
 kokyu_lin,period_ns,0.8888
-kokyu_lin,power_mw,62.2142
-kokyu_lin,setup_slack_ns,0.021755
+kokyu_lin,power_mw,62.2278
+kokyu_lin,setup_slack_ns,0.024764
 kokyu_lin,synth_cells,49751
 kokyu_lin,timed_endpoints,34362
-kokyu_lin,wire_length_um,325656
+kokyu_lin,wire_length_um,325880
