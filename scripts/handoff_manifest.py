@@ -11,7 +11,7 @@ DESIGN = "kokyu_lin"
 # FILE KINDS
 # Pattern, content, and the stage whose log tells how the file was made.
 KINDS = [
-    (r"\.gds$", "layout, filled and merged with the cells and SRAMs", "", "6_gds"),
+    (r"\.gds$", "layout, filled, merged with the standard cells; SRAMs as empty cells", "", "6_gds"),
     (r"\.lef$", "abstract", "", "views_ss"),
     (r"_lvs\.v$", "netlist with fill, taps and supply pins, for LVS", "", "views_ss"),
     (r"\.v$", "netlist, logic cells and SRAMs only", "", "views_ss"),
