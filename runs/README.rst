@@ -18,6 +18,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 08   partial sign-off          4 taps      +21.8   0     +9.3      0         0                20,301    ``08_grid_and_sram_clock.rst``
 09   whole sign-off, PASS      4 taps      +21.8   0     +9.3      0         0                20,301    ``09_whole_signoff_pass.rst``
 10   whole sign-off, PASS      4 taps      +24.8   0     +9.3      0         0, three draws   20,301    ``10_closure_signoff.rst``
+11   release run, PASS         4 taps      +24.8   0     +9.3      0         0                20,301    ``11_release.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run (run 10).
