@@ -155,4 +155,5 @@ Second review
      - ``rst_adc_n`` is released synchronously to ``clk_adc`` and timed as an input, so every
        instance leaves reset at the same edge. Assertion stays asynchronous.
      - Constraints (``rst_adc_n`` input delay in ``func``); bench run ``adc_reset``
-       (``dout_valid`` 13 cycles after cycle 0).
+       (``dout_valid`` 13 cycles after cycle 0); integration notes, "Constraints at the chip"
+       (one release edge for all four instances, timed from the views' ``clk_adc`` arcs).
