@@ -77,8 +77,15 @@ Offset  Name            Access  Fields (reset)
 Coefficient set
 ~~~~~~~~~~~~~~~
 
-The shadow set is read and written at 040 to 06C. The active set reads at the same offset plus
-040 (080 to 0AC) and cannot be written.
+The shadow set is read and written at 040 to 06C, 074 and 078. The active set reads at the same
+offset plus 040 (080 to 0AC, 0B4 and 0B8) and cannot be written. ``DEAD_BAND`` and
+``SCALE_HOLD`` are new in release 1.1, and 070 and 07C stay unmapped. ``ID`` is the same in both
+releases, so that every release 1.0 test passes on 1.1. Firmware tells the releases apart by a
+read of 074 right after a read of ``ID`` that ended without PSLVERR: release 1.0 ends it with
+PSLVERR, and release 1.1 returns ``DEAD_BAND``. A read of 074 alone is not enough, because
+release 1.1 also ends it with PSLVERR while ``clk_adc`` is in reset or stopped. At their reset
+values the two registers give release 1.0's sample path, loop and scaling; only their own
+four offsets answer differently.
 
 ======  ================  ==================================================  ==========
 Offset  Name              Fields                                              Reset
@@ -97,10 +104,17 @@ Offset  Name              Fields                                              Re
 06C     ``CTRL``          ``[0]`` CAL_EN; ``[1]`` AUTO_SCALE;                 00040404
                           ``[2]`` DITHER_EN; ``[11:8]`` STEP_G;
                           ``[19:16]`` STEP_A
+074     ``DEAD_BAND``     ``[3:0]`` linear mantissa, ``[9:4]`` linear          0
+                          exponent; ``[13:10]`` cubic mantissa, ``[19:14]``
+                          cubic exponent
+078     ``SCALE_HOLD``    ``[5:0]`` HOLD, quiet blocks before the dither      1
+                          shift decreases (0 acts as 1)
 ======  ================  ==================================================  ==========
 
 A write below the range of DELAY or BLOCK_LOG2 stores the lowest value, and a write above it
-the highest. A tap that the build lacks reads 0 and ignores writes. Unused bits read 0.
+the highest. ``DEAD_BAND`` and ``SCALE_HOLD`` store every value as written; the linear threshold
+is ``[3:0] * 2^[9:4]`` and the cubic one ``[13:10] * 2^[19:14]``, each held at ``2^40``
+(specification, "Steps" and "Dither scaling"). A tap that the build lacks reads 0 and ignores writes. Unused bits read 0.
 ``CTRL`` resets to 00040404: DITHER_EN set, STEP_G = 4 and STEP_A = 4.
 
 Correlator sums
@@ -174,6 +188,9 @@ First sample that uses a new set                The sample whose input cycle is 
                                                 of the block numbered ``SET_BLOCK``.
 Write to ``DITHER_CFG`` while running           Goes to the shadow set; the delay changes at
                                                 the set cycle for samples from that one on.
+Write to ``DEAD_BAND`` or ``SCALE_HOLD`` while  Goes to the shadow set; the running loop keeps
+the loop runs                                   the active values until a commit's set cycle,
+                                                which also restarts the quiet-block count.
 Read of the capture window while capturing      PSLVERR, zero data, no SRAM access.
 (``CAP_BUSY``)
 ``CAP_CTRL`` written while ``CAP_BUSY``         Ignored (no error); the running capture goes

@@ -188,7 +188,8 @@ counter counts blocks from 0 and wraps.
 
 All settings that change the sample path or the loop form one set: ``G1``, ``G2``, ``GR``,
 ``A3``, ``GD``, the taps, ``DITHER_DELAY``, the minimum dither shift, ``BLOCK_LOG2``,
-``CTRL`` and ``STEP``. Firmware writes a shadow copy of the set and commits it with one bit.
+``CTRL`` and ``STEP``, and from release 1.1 the dead band (``DEAD_BAND``) and the scale hold
+(``SCALE_HOLD``). Firmware writes a shadow copy of the set and commits it with one bit.
 The active set changes only at the set cycle, ``pos = 32`` of a block, so that every sample
 is computed with one whole set, old or new. What it changes to is decided eight cycles
 earlier, at the decision cycle ``pos = 24``:
@@ -209,6 +210,12 @@ At a set cycle:
 - Otherwise, if the active ``CAL_EN`` is 1, the coefficients take their steps (see
   Calibration), and, if the active ``AUTO_SCALE`` is 1, the dither shift may change (see
   Dither scaling). The two are independent.
+
+The ``clk_adc`` side performs each register write in one cycle (interface description, "APB
+behaviour"). A COMMIT performed in a cycle with ``pos`` up to 22 is taken at that block's
+decision cycle, and one performed later applies in the next block. A shadow write performed up
+to ``pos = 23`` is in the set that the decision cycle takes. These bounds follow from the
+registers between the write and the decision, and are those of release 1.0.
 
 Steps and scaling are computed at the decision cycle from the block before the current one
 (the sums are complete by ``pos = 16``). Block boundaries and set cycles run whether or not calibration is enabled.
@@ -260,11 +267,20 @@ Steps
 
 At a set cycle with calibration on, from the readback sums of the previous block:
 
-- ``CL = LIN_P + LIN_N``. If ``CL > 0``, ``G1`` and ``GD`` each increase by ``2^STEP_G``
-  (in Q2.16 LSBs); if ``CL < 0`` they decrease by it; zero leaves them.
-- ``CC = CUB_P + CUB_N``. If ``CC > 0``, ``A3`` decreases by ``2^STEP_A``; if ``CC < 0`` it
-  increases; zero leaves it.
+- ``CL = LIN_P + LIN_N``. If ``CL > TL``, ``G1`` and ``GD`` each increase by ``2^STEP_G``
+  (in Q2.16 LSBs); if ``CL < -TL`` they decrease by it; otherwise they keep their values.
+- ``CC = CUB_P + CUB_N``. If ``CC > TC``, ``A3`` decreases by ``2^STEP_A``; if ``CC < -TC`` it
+  increases; otherwise it keeps its value.
 - Every result saturates to the Q2.16 range.
+
+``TL`` and ``TC`` are the dead bands of the linear and the cubic sum, set in ``DEAD_BAND`` as a
+4-bit mantissa ``M`` and a 6-bit exponent ``E`` each: the threshold is ``M * 2^E``, held at
+``2^40`` when it is larger. The dead band keeps a coefficient still while its block sum is
+within the noise of the input, so it stops the wander at rest but also stops convergence once
+the error's signal falls inside it. With ``M = 0`` the threshold is zero, and the steps are
+those of release 1.0. ``CL`` and ``CC`` lie between ``-2^40`` and ``2^40 - 2``, so a threshold
+of ``2^40`` holds the coefficient in every block, whatever the sums, also with ``ACC_OVF``
+set. A sum held at its saturation value is compared as it stands.
 
 Why the signs: with the dither weight too small, ``t`` keeps a part ``(GD_true - GD)*d`` that
 has the sign of ``s``, so ``CL > 0`` and ``GD`` must rise. ``G1`` moves with ``GD`` because the
@@ -282,7 +298,8 @@ Convergence
 The loop is a sign-sign LMS: each block decides one step of a fixed size. A block sum carries
 noise from the input residue, about ``sigma_u*sqrt(N)`` for ``N`` samples, against a signal of
 ``32*dGD*E|d|`` a sample, so the time to converge and the wander at rest depend on the input.
-The model's studies (``model/README.rst``, each table with its command) give:
+The model's studies (reference model notes, "Calibration studies", each table with its
+command) give:
 
 - With the input held within a few LSB of the stage-1 residue centre and ``B = 10``, ``G1`` and
   ``GD`` converge from 2% low in about 18 blocks at ``STEP_G = 6`` and then hold within one
@@ -301,15 +318,70 @@ and then commits the mean of several readbacks with smaller steps. While the inp
 firmware can commit ``STEP_A = 0`` (steps of one Q2.16 LSB), which keeps the drift of ``A3``
 to about one LSB a block.
 
+The dead band of release 1.1 removes most of the wander at rest but cannot speed up
+convergence. One block's noise on the busy input is worth about 540 Q2.16 LSB of ``G1`` at
+``B = 16``, some eight coarse steps, and a dead band set before the loop has converged stops it
+short (six coarse steps low at one noise unit, and ``A3`` then runs off on small inputs). We
+recommend this sequence:
+
+- converge with ``DEAD_BAND = 0`` and coarse steps, as above;
+- commit the mean of the last eight active values with steps 4 and 6, and dead bands of three
+  times the block-sum noise, ``TL = 3 * rms(tl) * sqrt(N)`` and ``TC = 3 * rms(t8^3) *
+  sqrt(N)`` with ``N = 2^(B+2)``, taken from a capture at rest.
+
+For the busy full-scale input at ``B = 16`` these are ``13 * 2^17`` and ``15 * 2^26``
+(``DEAD_BAND`` = 6BD1D). The model's dead-band study gives, over 1,000 blocks at rest:
+
+=====================================  ============  ============
+Setting                                ``G1``, max   ``A3``, max
+=====================================  ============  ============
+Steps 6/8, no dead band (release 1.0)  9             10
+Steps 6/8, dead band 6BD1D             2             3
+Steps 4/6, no dead band                2.5           3.25
+Steps 4/6, dead band 6BD1D             0.75          0.5
+=====================================  ============  ============
+
+Figures are the largest offset from the right value in coarse steps (64 LSB for ``G1`` and
+``GD``, 256 for ``A3``). With coarse steps and the dead band the loop does not move at all over
+96 blocks, but the few noise steps left still add up over 1,000 blocks, so the finer steps are
+part of the recommendation.
+
 Dither scaling
 ~~~~~~~~~~~~~~
 
 A sample is near the end of the stage-2 range when ``e1 > 1663`` or ``e1 < -2175``. At a set
-cycle with ``AUTO_SCALE`` on and no commit pending, the dither shift changes as follows, from
-the samples whose input cycles lie in the previous block:
+cycle with ``AUTO_SCALE`` on and no commit taken at the decision cycle, the dither shift changes
+as follows, from the samples whose input cycles lie in the previous block:
 
 - any sample near the range, and shift below 3: shift increases by one;
-- no sample near the range, and shift above the set's minimum shift: shift decreases by one.
+- no sample near the range, shift above the set's minimum shift, and the quiet-block count
+  reaching ``HOLD``: shift decreases by one.
+
+``HOLD`` is ``SCALE_HOLD[5:0]``, and a value of 0 acts as 1. The quiet-block count is the
+number of blocks in a row without a sample near the range while the shift is above the minimum.
+At each of these set cycles:
+
+- a block with a sample near the range sets the count to 0, whether or not the shift
+  increases;
+- a block without one, with the shift above the minimum, adds one to the count. If the count
+  then equals ``HOLD`` (or ``HOLD`` is 0), the shift decreases by one and the count returns to
+  0;
+- with the shift at the minimum the count stays 0.
+
+The count is therefore at most ``HOLD - 1`` between set cycles. It returns to 0 at every set
+cycle at which ``AUTO_SCALE`` is 0 and no commit is taken, at every set cycle that applies a
+commit (whatever the committed ``AUTO_SCALE`` or ``HOLD``), and at a reset of ``clk_adc``. A
+reset of ``clk_apb`` leaves it alone. A commit thus always starts a new count, so a new
+``HOLD`` never meets a count made under the old one. The count is not readable. With ``HOLD``
+= 1 every block without a sample near the range decreases the shift, as in release 1.0.
+
+We recommend ``HOLD`` = 32. With an input held at the edge of the stage-2 range, ``HOLD`` = 1
+changes the shift at 15 of 16 set cycles, and ``HOLD`` = 32 about once in 16 blocks on average
+(0.94 to 0.97 in the model's hold study). The changes still come in groups of up to three,
+because an increase is never held, and the block after an increase still sees the old shift in
+its first ``32 + D`` cycles, so the shift can rise twice in a row. The price of a long hold is
+that the dither stays reduced for up to ``HOLD`` blocks per step after the input leaves the
+edge (1.9 ms per step at ``B = 16``).
 
 Observability of the stage-2 gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
