@@ -19,3 +19,13 @@ prove_equal = tools/hooks/prove_equal.sh $(1) $(2) $(3) $(FLOW_THREADS)
 # Fails when a tool that the flow runs is not installed.
 tools-present:
 	@for tool in gatesyn laypnr eqcheck; do command -v $$tool >/dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; done
+
+# synthesize_like OUT_DIR,FILE_LIST[,RECORD_DIR]
+# Without RECORD_DIR the run repeats a synthesis and records its choices; with it, the run builds
+# a changed RTL like the recorded one (functional ECO).
+synthesize_like = FLOW_THREADS=$(FLOW_THREADS) gatesyn tools/synth_eco.tcl $(1) $(2) $(3) > $(1).log 2>&1 \
+	|| { tail -20 $(1).log; exit 1; }
+
+# compare_netlists OLD,NEW,FOLDER
+# Lists in FOLDER/different.txt the register inputs whose logic differs, proving the rest equal.
+compare_netlists = python3 tools/hooks/eco_compare.py $(1) $(2) $(FLOW_HOME)/platforms/asap7/lef $(3) $(FLOW_THREADS)
