@@ -86,15 +86,18 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function ci-flow
+ci: function eco-function ci-flow
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
-# even when the other fails, so that every miss is seen.
+# even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
+# the ECO of release 1.1 on its database.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend handoff
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; exit $$status
+signoff: backend handoff eco-handoff
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -103,3 +106,4 @@ FORCE:
 
 include scripts/checks.mk
 -include flow/backend.mk
+include flow/eco_change.mk
