@@ -157,3 +157,90 @@ Second review
      - Constraints (``rst_adc_n`` input delay in ``func``); bench run ``adc_reset``
        (``dout_valid`` 13 cycles after cycle 0); integration notes, "Constraints at the chip"
        (one release edge for all four instances, timed from the views' ``clk_adc`` arcs).
+
+Release 1.1 review
+------------------
+
+The specification of the dead band and the hold count and the ECO plan were reviewed before
+the RTL patch was written, by a reviewer who had only the requirements, the changed
+specification and interface description, and the plan. Bench runs are named as in the
+testbench notes of release 1.1 (``+test=`` lists); own checks as in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A COMMIT or a shadow write of ``DEAD_BAND`` performed at the decision cycle (``pos =
+       24``) has two readings: taken in this block or the next. The steps, the shift and the
+       read-back differ.
+     - medium
+     - The specification states the bounds that the registers give, the same as in release
+       1.0: a COMMIT performed up to ``pos = 22`` is taken, a shadow write up to ``pos = 23`` is
+       in the set ("Blocks and coefficient sets").
+     - Bench run ``set_update,field_commit`` (a COMMIT and a ``DEAD_BAND`` shadow write swept in
+       1 ns steps across the decision cycle; each sweep must switch outcome exactly once, and
+       the bench keeps the model that agrees with ``SET_BLOCK`` and ``STATUS``).
+   * - E2
+     - "No commit pending" in "Dither scaling" contradicts "pending at the decision cycle": a
+       COMMIT at ``pos = 28`` gives a shift of 1 under one reading and 2 under the other for
+       one block.
+     - medium
+     - The text says "no commit taken at the decision cycle".
+     - Bench run ``set_update,field_commit`` (commits at random places in traffic with
+       ``AUTO_SCALE`` on, every dither code checked against the model).
+   * - E3
+     - The bullet "no sample near the range for ``HOLD`` blocks in a row" contradicts the count
+       rule for ``HOLD`` of 2 or more (decreases at set cycles 2, 4, 6 against 2, 3, 4).
+     - medium
+     - The bullet says the count reaches ``HOLD``; the count paragraph is the rule.
+     - Bench run ``delays,scale_hold`` (``HOLD`` 0, 1, 5 and 63, every code and ``STATUS``);
+       model check ``python3 model/converge.py check``.
+   * - E4
+     - The count at the minimum shift and its stop at 63 cannot be seen at any port, so that
+       logic serves no function and its mutants cannot be caught.
+     - low
+     - The count stays 0 at the minimum shift and never exceeds ``HOLD - 1``, so it needs no
+       stop. The clearing rules (commit, ``AUTO_SCALE`` 0, ``clk_adc`` reset) also act only
+       while the shift is at the minimum and are not visible either; they stay in the
+       specification as the definition of the count.
+     - Model check; mutants of the ECO configuration (testbench notes, "Mutant survivors").
+   * - E5
+     - "Reset values give exactly release 1.0" is false at the APB port (074, 078, 0B4 and 0B8
+       answer), and a read of 074 alone does not tell the releases apart, since release 1.1
+       also ends it with PSLVERR in reset or with ``clk_adc`` stopped.
+     - medium
+     - The claim covers the sample path, the loop, the scaling and every release 1.0 offset.
+       ``ID`` stays as it was, so every release 1.0 test passes; firmware reads 074 right
+       after an ``ID`` read that ended without PSLVERR (interface, "Coefficient set").
+     - Own check ``make eco-release-bench`` (the release 1.0 bench, unchanged, on the patched
+       RTL); bench run ``registers,field_registers``.
+   * - E6
+     - Stitching each new flop into "the nearest chain" can put a ``clk_adc`` flop in the
+       ``clk_apb`` chain and crowd one or two chains.
+     - medium
+     - Each new flop goes ahead of the nearest stitched flop of its own clock port, which spreads
+       them over the eight ``clk_adc`` chains; the scan check traces the chains and their
+       inversions again from the ECO's netlist.
+     - Own check scan shift on the ECO (nine chains, every flop); ECO stage log.
+   * - E7
+     - The plan handles neither a release register that the new RTL deletes or renames nor a
+       changed clock-gate enable, and nothing before sign-off would notice.
+     - medium
+     - The four sign registers keep their names. The comparison stops on a missing register
+       or a changed clock, and clock-gate enables are compared like register inputs. The
+       project's equivalence proof runs on the ECO's final netlist.
+     - ECO comparison step (27 changed inputs, 254 new registers, none missing); own check
+       ``make eco-equiv``; sign-off ``equiv`` and ``rtl``.
+   * - E8
+     - New fields placed inside the packed sets would renumber about 200 existing register bits,
+       so all of them would count as changed.
+     - medium
+     - The new fields and the count are registers of their own; the comparison fails on any
+       renamed register.
+     - ECO comparison step; sign-off ``frozen`` (placement and clock tree).
