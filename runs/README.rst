@@ -19,7 +19,13 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 09   whole sign-off, PASS      4 taps      +21.8   0     +9.3      0         0                20,301    ``09_whole_signoff_pass.rst``
 10   whole sign-off, PASS      4 taps      +24.8   0     +9.3      0         0, three draws   20,301    ``10_closure_signoff.rst``
 11   release run, PASS         4 taps      +24.8   0     +9.3      0         0                20,301    ``11_release.rst``
+12   ECO 1.1, sign-off PASS    1.1 ECO     +32.2   0     +7.2      8 (adj.)  0                20,301    ``12_eco_1_1.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
-``signoff.csv`` holds the main figures of the last recorded whole sign-off run (run 10).
-``kokyu_lin.png`` is that run's routed layout from ``make picture``, scaled to 360 pixels wide.
+Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
+global route and under the full capacity; detailed routing left no violation.
+
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
+configuration: run 10 for release 1.0 (``kokyu_lin``) and run 12 for the ECO of release 1.1
+(``kokyu_lin_eco``). ``kokyu_lin.png`` is run 10's routed layout from ``make picture`` and
+``kokyu_lin_eco.png`` run 12's, each scaled to 360 pixels wide.

@@ -15,3 +15,19 @@ kokyu_lin,setup_slack_ns,0.024764
 kokyu_lin,synth_cells,49751
 kokyu_lin,timed_endpoints,34362
 kokyu_lin,wire_length_um,325880
+kokyu_lin_eco,bench_cycles,24916
+kokyu_lin_eco,bench_latency_cycles,13
+kokyu_lin_eco,bench_samples_per_cycle,4
+kokyu_lin_eco,cell_area_um2,8698.47
+kokyu_lin_eco,core_area_um2,20232.4
+kokyu_lin_eco,die_area_um2,20301
+kokyu_lin_eco,excepted_endpoints,276
+kokyu_lin_eco,exceptions,12
+kokyu_lin_eco,hold_slack_ns,0.007181
+kokyu_lin_eco,max_delays_ns,10.8888
+kokyu_lin_eco,period_ns,0.8888
+kokyu_lin_eco,power_mw,63.1807
+kokyu_lin_eco,setup_slack_ns,0.032163
+kokyu_lin_eco,synth_cells,50837
+kokyu_lin_eco,timed_endpoints,35378
+kokyu_lin_eco,wire_length_um,356052
