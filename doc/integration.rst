@@ -142,6 +142,30 @@ later commit. Once the loop has converged, firmware lowers ``STEP_G`` and ``STEP
 reading the active set back, writing it to the shadow set with the smaller steps and
 committing again.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Ports, pins, pin order,
+outline, the placement of every cell that stays and the clock tree are those of release 1.0,
+so the chip's floorplan, power connection and pin routing do not change. ``make eco-handoff``
+builds its hand-off set into ``build/eco/handoff/`` with the same files as above; the timing
+models, parasitics and netlists are new. The block's own figures are in the README's table
+for release 1.1 and in its release note.
+
+For firmware the change is two registers of the shadow set (interface, "Coefficient set"):
+
+- ``DEAD_BAND`` (074) holds a coefficient still while its block sum is inside a threshold, and
+  ``SCALE_HOLD`` (078) makes a decrease of the dither shift wait for that many quiet blocks.
+  Both reset to release 1.0's behaviour, so firmware written for release 1.0 runs unchanged.
+- Both apply through ``COMMIT`` at the set cycle, like every other field of the set, and read
+  back at 0B4 and 0B8 once active.
+- Firmware tells the releases apart by a read of 074 right after a successful read of ``ID``:
+  release 1.0 ends it with PSLVERR.
+- The recommended use is in the specification, "Convergence" and "Dither scaling": converge
+  with the dead band off, then commit the averaged coefficients with steps 4 and 6 and dead
+  bands of three times the block-sum noise (6BD1D for a busy full-scale input at ``B = 16``),
+  and set ``HOLD`` to 32.
+
 What rests on estimates
 -----------------------
 
@@ -159,9 +183,13 @@ Known weaknesses
 - With a busy full-scale input, the sign-sign calibration loop wanders about four steps of
   ``G1`` and ``GD`` at the coarse steps, and needs a firmware step change with averaged
   readbacks. ``A3`` is weakly observable, partly because ``t8`` keeps only ``t >>> 6``, and no
-  input held it within one step (specification, "Convergence").
-- ``AUTO_SCALE`` has no hysteresis: in the model's calibration scenario the dither shift
-  toggled 15 times in 16 blocks.
+  input held it within one step (specification, "Convergence"). Release 1.1's dead band holds
+  ``G1`` within 0.75 of a coarse step at rest with the recommended sequence, but does not speed
+  up convergence.
+- Release 1.0's ``AUTO_SCALE`` has no hysteresis: in the model's calibration scenario the
+  dither shift toggled 15 times in 16 blocks. Release 1.1's hold count brings that to about
+  once in 16 blocks on average at ``HOLD`` = 32, but an increase is never held, so changes
+  still come in groups of up to three.
 - The mutant survivors are listed with their reasons in the testbench notes (KOKYU-LIN
   testbench, "Mutant survivors"). One of them, an acknowledge that keeps its value through a
   ``clk_adc`` reset, changes only the number of wait states of the first transfer after that
