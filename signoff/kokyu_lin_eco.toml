@@ -896,3 +896,13 @@ except = [
   "rebuffer5470",
 ]
 # END GENERATED EXCEPTIONS
+
+# FAULTS
+
+# one removed cell left out of the frozen-layout exceptions
+[[fault]]
+name = "short_exception_list"
+build = "python3 tests/faults/drop_exception.py signoff/kokyu_lin_eco.toml"
+command = "python3 scripts/eco_frozen.py check signoff/kokyu_lin_eco.toml build/eco/back/5_3_eco.removed.txt build/eco/changes.txt"
+says = "FAIL the committed exceptions differ"
+needs = ["build/eco/back/5_3_eco.removed.txt", "build/eco/changes.txt"]
