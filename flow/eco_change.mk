@@ -13,7 +13,8 @@ eco-layout: $(ECO_BACK)/5_3_eco.odb
 eco-backend: eco-layout
 	$(MAKE) --no-print-directory ECO_FINISH=1 BACK_DIR=$(ECO_BACK) HANDOFF_DIR=$(ECO_HANDOFF) -o $(ECO_BACK)/5_3_eco.odb gds picture views
 eco-handoff: eco-backend
-	$(MAKE) --no-print-directory ECO_FINISH=1 BACK_DIR=$(ECO_BACK) HANDOFF_DIR=$(ECO_HANDOFF) -o $(ECO_BACK)/5_3_eco.odb handoff
+	HANDOFF_TARGET="make eco-handoff" HANDOFF_LOG_DIR=$(ECO_BACK) \
+	  $(MAKE) --no-print-directory ECO_FINISH=1 BACK_DIR=$(ECO_BACK) HANDOFF_DIR=$(ECO_HANDOFF) -o $(ECO_BACK)/5_3_eco.odb handoff
 
 # PATCHED SOURCES
 # Release 1.0's sources are copied and the change's patches applied to the copy, so that the

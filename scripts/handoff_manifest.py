@@ -64,9 +64,11 @@ def main():
     now = datetime.datetime.now(datetime.timezone.utc)
     widths = [max(len(row[column]) for row in rows) for column in range(5)]
     with open(os.path.join(folder, "MANIFEST.txt"), "w") as handle:
-        handle.write(f"{DESIGN} hand-off set, made by 'make handoff' at commit {commit.stdout.strip()} "
+        target = os.environ.get("HANDOFF_TARGET", "make handoff")
+        logs = os.environ.get("HANDOFF_LOG_DIR", "build/back")
+        handle.write(f"{DESIGN} hand-off set, made by '{target}' at commit {commit.stdout.strip()} "
                      f"(working tree {tree}), {now:%Y-%m-%d %H:%M} UTC.\n")
-        handle.write("Each stage's log is in build/back/STAGE.log.\n\n")
+        handle.write(f"Each stage's log is in {logs}/STAGE.log.\n\n")
         header = ("File", "Content", "Corner or mode", "Made by", "SHA-256 (first 16)")
         widths = [max(width, len(title)) for width, title in zip(widths, header)]
         for row in [header] + rows:
