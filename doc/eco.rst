@@ -15,8 +15,11 @@ Sources
 -------
 
 The RTL, model and testbench changes are patches in ``eco/``. ``make eco-sources`` copies
-``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` to ``build/eco/src/`` and applies them
-there.
+``rtl/``, ``model/`` and ``tb/`` to ``build/eco/src/`` and applies them there. The golden
+vectors of the hold scenario, which the patched model writes, stand in ``eco/cases/``, and the
+bench reads them from the project's root. ``eco/design.json`` describes the patched design and
+bench for the sign-off command, and ``eco/design_release_bench.json`` the patched RTL with
+release 1.0's bench, unchanged.
 
 =====================  ====================================================================
 Unit                   Change
@@ -37,8 +40,9 @@ new fields of a packed set, whose bits synthesis names by index. In release 1.0 
 ``CL`` and ``CC`` are registered from the read-back sums in one cycle. With a threshold, each
 sign becomes a 42-bit compare, so the sum and the compare get a cycle each, on the free-running
 clock. The sums are stable from ``pos = 16`` and the step is taken at ``pos = 24``, so
-the extra cycle changes no result. We expect about 250 new flops (two 41-bit sums, two 41-bit
-thresholds, 26 shadow, 32 next-set and 32 active-set bits) and 1,500 to 2,500 logic cells.
+the extra cycle changes no result. The change has 254 new flops (two 41-bit sums, two 41-bit
+thresholds, 26 shadow, 32 next-set and 32 active-set bits); the plan expected 1,500 to 2,500
+logic cells, and the ECO copied 1,454 (run 12 of the run records).
 
 Layout
 ------
@@ -79,7 +83,9 @@ Sign-off
 ``signoff/kokyu_lin_eco.toml`` includes the same locked limits and adds a ``[frozen]`` table
 whose start is release 1.0's routed database. It keeps ports, pins, pin order, outline,
 placement and clock tree. Its exceptions are the removed cells of step 4 and the new flops on
-the tree, each with its reason. Goals on ``cells_added``, ``cells_moved`` and
+the tree, under one reason. ``make eco-frozen-list`` writes them from the ECO's build between
+the file's markers, and ``make eco-frozen-check`` fails when the committed list differs from
+the build. Goals on ``cells_added``, ``cells_moved`` and
 ``nets_rerouted`` bound the size of the change, and their basis is in the run record of the
 ECO.
 
