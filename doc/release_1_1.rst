@@ -100,6 +100,8 @@ Open weaknesses
   under the full capacity; detailed routing was clean.
 - The ECO adds 1,405 repair buffers to 1,708 cells of new logic, mostly on the new 42-bit
   compare, whose inputs the change had to place in the crowded sequencer band.
-- Two mutant survivors of the draws beyond the sign-off's default one are neither caught nor
-  explained (testbench notes of release 1.1, "Draws of release 1.1").
+- One mutant survivor of the draws beyond the sign-off's default one changes a port: it
+  shortens the slave's wait after the acknowledge by one ``clk_apb`` cycle, which the interface
+  leaves open (testbench notes of release 1.1, "Draws of release 1.1"). After the release, run
+  14 added the case that catches the other one.
 - The weaknesses of release 1.0 that the change does not touch stand (release 1.0's note).

@@ -21,6 +21,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 11   release run, PASS         4 taps      +24.8   0     +9.3      0         0                20,301    ``11_release.rst``
 12   ECO 1.1, sign-off PASS    1.1 ECO     +32.2   0     +7.2      8 (adj.)  0                20,301    ``12_eco_1_1.rst``
 13   release run, 1.0 and 1.1  4 taps+ECO  +32.2   0     +7.2      8 (adj.)  0                20,301    ``13_release_1_1.rst``
+14   bench of 1.1, function    1.1 ECO     \-      \-    \-        \-        \-               \-        ``14_bench_survivors.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
