@@ -100,8 +100,9 @@ Open weaknesses
   under the full capacity; detailed routing was clean.
 - The ECO adds 1,405 repair buffers to 1,708 cells of new logic, mostly on the new 42-bit
   compare, whose inputs the change had to place in the crowded sequencer band.
-- One mutant survivor of the draws beyond the sign-off's default one changes a port: it
-  shortens the slave's wait after the acknowledge by one ``clk_apb`` cycle, which the interface
-  leaves open (testbench notes of release 1.1, "Draws of release 1.1"). After the release, run
-  14 added the case that catches the other one.
+- Two mutant survivors of the draws beyond the sign-off's default one change a port, each by
+  one wait state of a transfer, which the interface leaves open: release 1.0's acknowledge
+  without its reset (seed 2) and the slave's wait after the acknowledge cut to two
+  ``clk_apb`` cycles (seed 5). The testbench notes of release 1.1 give the case analysis.
+  After the release, run 14 added the case that catches a third survivor, seed 4's 105.
 - The weaknesses of release 1.0 that the change does not touch stand (release 1.0's note).
