@@ -33,7 +33,8 @@ if {$fir_taps ne ""} {
 } else {
   read_rtl -top kokyu_lin {*}$rtl_files
 }
-read_sdc -read_dir /opt/signoff constraints/kokyu_lin_func.sdc
+set func_sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/kokyu_lin_func.sdc"}]
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # The wrapper's clock gates stay as instantiated, also where an enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
