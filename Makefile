@@ -1,6 +1,7 @@
 DESIGN = kokyu_lin
 FLOW_BUILD = build/flow
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 include tools/tools.mk
@@ -43,7 +44,7 @@ $(FLOW_BUILD)/trial_%/$(DESIGN).v: $(FLOW_BUILD)/stamps/synth
 	$(call synthesize,$(FLOW_BUILD)/trial_$*,$(FLOW_BUILD)/trial_$*.files,$*)
 
 # FLOORPLAN, PINS, GRID AND SCAN FLOPS
-FLOORPLAN_INPUTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/setup.tcl flow/settings.tcl $(GRADE_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl flow/pin_order.csv $(SDC_FILES) $(FLOW_BUILD)/synth/$(DESIGN).v
 
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
@@ -56,7 +57,7 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/stamps/floorplan
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
-PLACE_INPUTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) \
+PLACE_INPUTS = flow/setup.tcl flow/settings.tcl $(GRADE_FILES) flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) \
 	$(FLOW_BUILD)/2_floorplan.def
 
 $(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/2_floorplan.def FORCE
@@ -73,7 +74,7 @@ equiv: $(FLOW_BUILD)/3_place.def
 	$(call prove_equal,$(FLOW_BUILD)/3_place.v,$(FLOW_BUILD)/synth.files,$(FLOW_BUILD)/equiv)
 
 early: $(FLOW_BUILD)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def
 
 check-floorplan: $(FLOW_BUILD)/3_place.def
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/3_place.def
@@ -86,17 +87,18 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function eco-function ci-flow
+ci: function eco-function ci-flow fast-function fast-ci-flow
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
-# the ECO of release 1.1 on its database.
+# the ECO of release 1.1 on its database, then the 4.8 GS/s grade.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend handoff eco-handoff
+signoff: backend handoff eco-handoff fast-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_OPTIONS) || status=1; $(MAKE) -k fast-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -107,3 +109,4 @@ FORCE:
 include scripts/checks.mk
 -include flow/backend.mk
 include flow/eco_change.mk
+include flow/fast.mk

@@ -55,7 +55,7 @@ proc port_delay {command prefix limit value} {
 }
 
 foreach mode {func shift} {
-  set source constraints/${design}_$mode.sdc
+  set source [set ${mode}_sdc]
   set channel [open $source]
   set lines [split [read $channel] \n]
   close $channel

@@ -2,7 +2,10 @@
 set design kokyu_lin
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set func_sdc constraints/kokyu_lin_func.sdc
+# A derivative's build passes its own constraints folder.
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+set func_sdc $constraints_dir/kokyu_lin_func.sdc
+set shift_sdc $constraints_dir/kokyu_lin_shift.sdc
 set corner SS
 set vt_flavours {L R SL}
 set sram_master fakeram_256x64
@@ -91,3 +94,7 @@ proc scan_excluded {name} {
   }
   return 0
 }
+
+# DERIVATIVES
+# A speed grade's own settings follow and override the ones above.
+if {[info exists ::env(GRADE_SETTINGS)]} { source $::env(GRADE_SETTINGS) }
