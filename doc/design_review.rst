@@ -244,3 +244,88 @@ testbench notes of release 1.1 (``+test=`` lists); own checks as in the README.
      - The new fields and the count are registers of their own; the comparison fails on any
        renamed register.
      - ECO comparison step; sign-off ``frozen`` (placement and clock tree).
+
+Release 1.2 review
+------------------
+
+The specification's speed grades and the plan of the 4.8 GS/s grade were reviewed while the
+grade's first layouts were built, by a reviewer who had only the requirements, the
+specification and interface description, and the plan. The plan was then fixed as below. Runs
+are named as in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan expects a higher IR drop from the faster clock and more SLVT, but sets neither a
+       limit nor a way to hand the chip its smaller share, though the supply pins fix the grid.
+     - high
+     - The grade is held to the specification's 2% a rail like the releases, and its own drop
+       at its own workload is handed over: Integration notes give the chip's share for each
+       grade, and the smaller of the two where a slot may take either.
+     - Sign-off ``ir`` on the grade (run 15: 0.97% VDD, 1.14% VSS, against 0.95% and 1.11% for
+       release 1.1); Integration notes, "Release 1.2".
+   * - F2
+     - Port budgets count from the macro's mean clock arrival, so a new tree that moves the mean
+       moves the timing that the chip sees, and the LEF check cannot show it.
+     - medium
+     - The grade's views carry its own arcs, and the grade's insertion at SS, TT and FF is
+       published beside release 1.1's, so the chip balances to the grade it builds with.
+     - Own checks clock insertion and skew and views against flat timing on the grade (run 15);
+       Integration notes, "Release 1.2".
+   * - F3
+     - The drop-in check leaves out obstructions and antenna data, so a larger obstruction or
+       new antenna values would pass.
+     - medium
+     - Obstructions are compared too. The check stops with "cannot check" on any statement it
+       does not read, antenna data included; neither abstract has any. Sign-off holds release
+       1.1's ports, pin shapes, pin order and outline as a frozen start.
+     - Own check ``make fast-check-lef`` and its planted fault (one pin moved by one track);
+       sign-off ``frozen`` (run 15).
+   * - F4
+     - The SLVT forecast of 24.4% comes from release 1.0's netlist, synthesized at 888.8 ps,
+       and the share is checked only after routing.
+     - medium
+     - The baseline is synthesis at 833.3 ps with release 1.0's repair; the timer-only swap is
+       a reserve lever. The share is counted after placement and after routing.
+     - Own check SLVT share and its planted fault (run 15: 9.6%; 11.3% after placement).
+   * - F5
+     - The RTL fallback only moves slack: the square's and the cube's stage pairs are 5.7 and
+       4.2 ps short together, and the cubic chain's stages 5 to 7 all fail on release 1.0's
+       layout.
+     - medium
+     - The plan states this limit, and that only cycle 8 can lend slack, with ``t`` kept in
+       cycle 7. The baseline closed the period, and no RTL change was made.
+     - Run 15 (setup +25.5 ps at SS, worst path a FIR product).
+   * - F6
+     - The useful-skew headroom is taken from release 1.0's tree, not the grade's.
+     - low
+     - The plan gives it as 80 ps less the grade's own skew. Useful skew was not used.
+     - Own check clock insertion and skew (run 15: 18.0 ps at SS).
+   * - F7
+     - Hold at FF on the SRAM inputs rests on the SRAM's typical-only view but is not marked
+       as an estimate.
+     - medium
+     - Marked as an estimate in the plan, as in release 1.0. No larger hold margin was given,
+       because the model would not show whether it served.
+     - Sign-off ``slack`` (its note on paths through the SRAM); Integration notes, "What rests
+       on estimates".
+   * - F8
+     - "Insertion costs the port paths nothing" does not hold under 5% OCV: ``raw_k`` pays 33.1
+       ps, at least 15.8 ps of it on-chip variation.
+     - low
+     - Reworded: the ports pay the port register's distance from the mean and the variation
+       of the tree.
+     - Sign-off ``slack`` port items (run 15).
+   * - F9
+     - The scan ports are budgeted only at half the functional period, not in ``shift``.
+     - low
+     - The plan adds the ``shift`` budget (5 ns of 10 ns in either grade), which does not
+       change.
+     - Sign-off ``slack`` in mode ``shift`` (run 15).

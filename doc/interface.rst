@@ -10,10 +10,10 @@ Ports
 
 Lane ``k`` runs from 0 at the west to 3 at the east.
 
-===============================  ===  =====  =====  =============================================
+===============================  ===  =====  =====  ==============================================================
 Port                             Dir  Width  Edge   Timing
-===============================  ===  =====  =====  =============================================
-``clk_adc``                      in   1      west   888.8 ps in ``func``, 10 ns in ``shift``
+===============================  ===  =====  =====  ==============================================================
+``clk_adc``                      in   1      west   888.8 ps (833.3 ps, 4.8 GS/s grade) in ``func``; 10 ns in ``shift``
 ``clk_apb``                      in   1      west   10 ns, asynchronous to ``clk_adc``
 ``rst_adc_n``                    in   1      west   active low; released synchronously to ``clk_adc``
 ``apb_presetn``                  in   1      west   active low; released synchronously to ``clk_apb``
@@ -34,7 +34,7 @@ Port                             Dir  Width  Edge   Timing
 ``scan_en``                      in   1      west   held 0 in ``func``; 5.0 ns of 10 ns in ``shift``
 ``scan_in``                      in   9      west   as above
 ``scan_out``                     out  9      west   as above
-===============================  ===  =====  =====  =============================================
+===============================  ===  =====  =====  ==============================================================
 
 ``raw_k`` is ``{c1[3:0], c2[2:0], r[8:0]}``. ``dith_k`` carries the 5-bit signed dither code
 sent in each cycle. ``dout_k`` is two's complement. ``raw_k[i]`` and ``dout_k[i]`` share an x

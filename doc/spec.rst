@@ -503,13 +503,24 @@ Clock gates are the kit's ICG behind a wrapper, with the test enable on ``scan_e
 ``clk_apb``) shift through ``scan_in`` and ``scan_out``. The kit's scan flop has only an
 inverted output, so the chains invert.
 
+Speed grades
+------------
+
+The block is built in two speed grades, one for each sample rate of the ADC: 4.5 GS/s, with
+``clk_adc`` at 888.8 ps (releases 1.0 and 1.1), and 4.8 GS/s, with ``clk_adc`` at 833.3 ps
+(release 1.2). In both, ``clk_adc`` is the sample clock divided by four. The two grades have the
+same function, registers, latency in cycles, ports, pin positions and order, outline and supply
+pins, and every other target is the same. Elsewhere this document gives the clock of the
+4.5 GS/s grade. The plan of the faster grade is in KOKYU-LIN 4.8 GS/s speed grade.
+
 Timing targets
 --------------
 
 =====================================  ==============================================
 Item                                   Target (SS, 0.63 V, 100 C, 5% OCV; hold also FF)
 =====================================  ==============================================
-``clk_adc``                            888.8 ps (1.125 GHz); 10 ns in ``shift``
+``clk_adc``, 4.5 GS/s grade            888.8 ps (1.125 GHz); 10 ns in ``shift``
+``clk_adc``, 4.8 GS/s grade            833.3 ps (1.2 GHz); 10 ns in ``shift``
 ``clk_apb``                            10 ns, asynchronous
 Uncertainty                            27 ps setup, 10 ps hold
 ``raw_k`` input delay                  320 ps
