@@ -22,12 +22,14 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 12   ECO 1.1, sign-off PASS    1.1 ECO     +32.2   0     +7.2      8 (adj.)  0                20,301    ``12_eco_1_1.rst``
 13   release run, 1.0 and 1.1  4 taps+ECO  +32.2   0     +7.2      8 (adj.)  0                20,301    ``13_release_1_1.rst``
 14   bench of 1.1, function    1.1 ECO     \-      \-    \-        \-        \-               \-        ``14_bench_survivors.rst``
+15   whole sign-off, PASS      4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``15_fast_grade.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
 global route and under the full capacity; detailed routing left no violation.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
-configuration: run 10 for release 1.0 (``kokyu_lin``) and run 12 for the ECO of release 1.1
-(``kokyu_lin_eco``). ``kokyu_lin.png`` is run 10's routed layout from ``make picture`` and
-``kokyu_lin_eco.png`` run 12's, each scaled to 360 pixels wide.
+configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
+(``kokyu_lin_eco``), and run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``). ``kokyu_lin.png``
+is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run 12's and
+``kokyu_lin_fast.png`` run 15's, each scaled to 360 pixels wide.

@@ -31,3 +31,19 @@ kokyu_lin_eco,setup_slack_ns,0.032163
 kokyu_lin_eco,synth_cells,50837
 kokyu_lin_eco,timed_endpoints,35378
 kokyu_lin_eco,wire_length_um,356052
+kokyu_lin_fast,bench_cycles,24491
+kokyu_lin_fast,bench_latency_cycles,13
+kokyu_lin_fast,bench_samples_per_cycle,4
+kokyu_lin_fast,cell_area_um2,8694.89
+kokyu_lin_fast,core_area_um2,20232.4
+kokyu_lin_fast,die_area_um2,20301
+kokyu_lin_fast,excepted_endpoints,276
+kokyu_lin_fast,exceptions,12
+kokyu_lin_fast,hold_slack_ns,0.00957
+kokyu_lin_fast,max_delays_ns,10.8333
+kokyu_lin_fast,period_ns,0.8333
+kokyu_lin_fast,power_mw,65.9477
+kokyu_lin_fast,setup_slack_ns,0.025524
+kokyu_lin_fast,synth_cells,52025
+kokyu_lin_fast,timed_endpoints,35378
+kokyu_lin_fast,wire_length_um,334497
