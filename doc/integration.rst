@@ -166,6 +166,38 @@ For firmware the change is two registers of the shadow set (interface, "Coeffici
   bands of three times the block-sum noise (6BD1D for a busy full-scale input at ``B = 16``),
   and set ``HOLD`` to 32.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 4.8 GS/s speed grade: release 1.1's function with ``clk_adc`` at 1.2 GHz
+(833.3 ps, the sample clock divided by four). It drops into release 1.1's place. Ports, pin
+positions and order, outline, the LEF abstract (obstructions included) and the supply pins are
+release 1.1's, and the registers and the 13-cycle latency are unchanged, so firmware does not
+change. The layout is new, so ``make fast-handoff`` builds a hand-off set of its own into
+``build/fast/handoff/``, with the same files as above. For the chip the grade changes:
+
+- The clock. ``clk_adc`` runs at 833.3 ps, and the grade's constraints differ from release
+  1.1's in that period alone, so the port budgets in ns are the same and the reset and
+  functional scan budgets are half of 833.3 ps. ``clk_apb`` and ``shift`` stay at 10 ns.
+- The views. The timing models carry the grade's own clock insertion in their arcs. The chip
+  balances the four instances' ``clk_adc`` pins to the grade it is built with, from the table
+  below (own clock check, run 15).
+- Power. At the workload (testbench's sustained run, typical corner) one instance takes 65.9 mW,
+  29.4 mW of it in the SRAMs, against 63.2 mW for release 1.1. Leakage at SS is 1.14 mW (0.52
+  mW of it in the SRAMs, an estimate), against 1.17 mW for release 1.1 (``make
+  fast-leakage-ss``, ``make eco-leakage-ss``).
+- IR drop. The macro's own drop is 0.97% on VDD and 1.14% on VSS, so the chip's grid down to the
+  M9 pins may drop at most 1.03% on VDD and 0.86% on VSS for this grade. A slot that may take
+  either grade takes these smaller shares.
+
+======  ====================  ===========  =====  ==================  ==================
+Corner  ``clk_adc`` late      Mean         Skew   SRAM clock pins     ``clk_apb`` late
+======  ====================  ===========  =====  ==================  ==================
+SS      230.0 to 248.0 ps     219.5 ps     18.0   236.8 to 239.7 ps   99.0 to 100.8 ps
+TT      171.7 to 188.4 ps     165.5 ps     16.7   177.9 to 179.6 ps   74.0 to 75.4 ps
+FF      137.7 to 154.9 ps     134.9 ps     17.1   144.8 to 145.9 ps   59.8 to 61.2 ps
+======  ====================  ===========  =====  ==================  ==================
+
 What rests on estimates
 -----------------------
 

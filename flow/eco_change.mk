@@ -89,6 +89,9 @@ ECO_CHECK_VARIABLES = CHECK_DIR=$(ECO_DIR)/checks CHECK_LAYOUT=$(ECO_BACK)/6_fin
 eco-checks: eco-frozen-check eco-equiv eco-release-bench
 	$(MAKE) --no-print-directory -k ECO_FINISH=1 $(ECO_CHECK_VARIABLES) checks
 
+eco-leakage-%:
+	$(MAKE) --no-print-directory ECO_FINISH=1 $(ECO_CHECK_VARIABLES) leakage-$*
+
 eco-equiv: $(ECO_HANDOFF)/MANIFEST.txt
 	$(call prove_equal,$(ECO_HANDOFF)/$(DESIGN).v,$(ECO_DIR)/synth.files,$(ECO_DIR)/equiv)
 

@@ -68,6 +68,9 @@ fast-check-lef:
 fast-check-%:
 	$(fast_make) $(FAST_CHECK_VARIABLES) check-$*
 
+fast-leakage-%:
+	$(fast_make) $(FAST_CHECK_VARIABLES) leakage-$*
+
 fast-equiv: $(FAST_DIR)/handoff/MANIFEST.txt
 	$(call prove_equal,$(FAST_DIR)/handoff/$(DESIGN).v,$(FAST_DIR)/flow/synth.files,$(FAST_DIR)/equiv)
 

@@ -71,3 +71,10 @@ check-reset:
 	@printf '%s\n' $(CHECK_DIR)/reset/synth_cells.v sim/fakeram_256x64.sv $(CHECK_SYNTH) scripts/reset_x_tb.sv \
 	  > $(CHECK_DIR)/reset/synth.f
 	@$(call check_simulation,reset_x_tb,$(CHECK_DIR)/reset/synth.f,$(CHECK_DIR)/reset/synth.log)
+
+# LEAKAGE AT A CORNER
+# A figure for the release records, not a check against a limit.
+leakage-%:
+	@mkdir -p $(CHECK_DIR)/power
+	@$(call check_timing,scripts/leakage.tcl,$(CHECK_DIR)/power/leakage_$*.log,CHECK_CORNER=$* \
+	  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(subst CORNER,$*,$(CHECK_SPEF)))
