@@ -18,7 +18,7 @@ FAST_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(FAST_SET
 fast_make = $(FAST_ENVIRONMENT) $(MAKE) --no-print-directory $(FAST_VARIABLES)
 
 .PHONY: fast-sources fast-synth fast-place fast-ci-flow fast-backend fast-handoff fast-checks fast-equiv \
-	fast-lef fast-function fast-signoff
+	fast-check-lef fast-function fast-signoff
 
 # CONSTRAINTS
 # Both modes' files are copied, and the functional one gets the grade's period. The copy fails

@@ -23,10 +23,12 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 13   release run, 1.0 and 1.1  4 taps+ECO  +32.2   0     +7.2      8 (adj.)  0                20,301    ``13_release_1_1.rst``
 14   bench of 1.1, function    1.1 ECO     \-      \-    \-        \-        \-               \-        ``14_bench_survivors.rst``
 15   whole sign-off, PASS      4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``15_fast_grade.rst``
+16   release run, 1.0 to 1.2   4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``16_release_1_2.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
-global route and under the full capacity; detailed routing left no violation.
+global route and under the full capacity; detailed routing left no violation. Run 16's
+figures are the 4.8 GS/s grade's; releases 1.0 and 1.1 gave run 13's figures again there.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
