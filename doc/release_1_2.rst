@@ -72,12 +72,12 @@ What changes for the chip
 What went unchecked
 -------------------
 
-- DRC ran on the sign-off's sampled windows (42 of 208), not on the whole die.
+- DRC ran on the sign-off's sampled windows (42 of 208) in the release run, and on two
+  further draws of 42 after it (run 17), not on the whole die.
 - The SRAM has a typical-only timing view and no layout, so paths through it, its hold at FF,
   its power and the drop are estimates, as in release 1.0.
-- The mutant draws beyond the default one were not run on the grade's configuration. Its RTL
-  and bench are release 1.1's, whose draws the testbench notes of release 1.1 cover, and its
-  default draw left release 1.1's four survivors.
+- The mutant draws beyond the default one ran after the release (run 17). Each left exactly
+  release 1.1's survivors of the same draw, which the testbench notes of release 1.1 explain.
 - The sign-off command's RTL comparison rests 2,268 of 26,321 compare points on random cycles;
   the project's own equivalence proof of the final netlist against the RTL is complete.
 

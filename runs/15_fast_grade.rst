@@ -87,5 +87,6 @@ What was not checked
 - DRC ran on the default 42 of 208 windows.
 - Paths through the SRAMs, power and IR drop rest on the SRAM's typical-only view and are
   estimates.
-- The mutant draws beyond the default one were not run on the grade's configuration; its RTL and
-  bench are release 1.1's, whose draws 2 to 5 the testbench notes of release 1.1 cover.
+- The mutant draws beyond the default one were not run on the grade's configuration here; its
+  RTL and bench are release 1.1's, whose draws 2 to 5 the testbench notes of release 1.1 cover.
+  Run 17 ran them later.

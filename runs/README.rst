@@ -24,6 +24,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 14   bench of 1.1, function    1.1 ECO     \-      \-    \-        \-        \-               \-        ``14_bench_survivors.rst``
 15   whole sign-off, PASS      4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``15_fast_grade.rst``
 16   release run, 1.0 to 1.2   4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``16_release_1_2.rst``
+17   DRC and mutant draws      4.8 GS/s    \-      \-    \-        \-        0, three draws   \-        ``17_fast_draws.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
