@@ -118,7 +118,7 @@ the tap sum of cycle 11 reaches -29.3 ps. Rounding and the output register behin
 slack (+250.0 ps at the output register).
 
 Each correlator accumulates in a single-cycle 40-bit loop of an adder, the saturation and the
-clear mux. The loop itself (``acc_cub_n`` to itself) spends 611.0 ps and keeps +72.2 ps. The
+clear mux. The loop itself (``acc_cub_n`` to itself) keeps +72.2 ps at 833.3 ps. The
 clear select into it is the worst path that ends at the loop, shown in the class table. The loop
 needs none of the levers below.
 
