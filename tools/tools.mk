@@ -6,6 +6,11 @@ TOOL_VERSIONS = $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/n
 synthesize = FLOW_THREADS=$(FLOW_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1).log 2>&1 \
 	|| { tail -20 $(1).log; exit 1; }
 
+# synthesis_summary LOG
+# The lines where synthesis reports the clock it reached and, for a build like a recorded one,
+# the operators it followed.
+synthesis_summary = grep -h "FLOW-040\|FLOW-063" $(1) | cut -c1-160
+
 # run_layout SCRIPT,LOG
 # repair_design leaves ports under case analysis (scan_en) unbuffered without -case_ports.
 run_layout = FLOW_BUILD=$(FLOW_BUILD) REPAIR_DESIGN_OPTIONS=-case_ports laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
