@@ -28,7 +28,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth.files
 	$(call synthesize,$(FLOW_BUILD)/synth,$(FLOW_BUILD)/synth.files)
-	@grep -h "FLOW-040" $(FLOW_BUILD)/synth.log | cut -c1-160
+	@$(call synthesis_summary,$(FLOW_BUILD)/synth.log)
 
 synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 

@@ -11,16 +11,17 @@ passes unchanged on the new RTL.
 
 The change was made as a functional ECO on release 1.0's routed layout (KOKYU-LIN 1.1
 engineering change). Release 1.0 stays as it was: ``make`` still rebuilds its database from the
-same RTL and scripts, and the ECO is a set of patches in ``eco/``, a synthesis that follows
-the release's, a comparison that finds the 27 register inputs whose logic changed, and one
-layout script that brings their new cones and 254 new flops into the routed database. Ports,
-pins, pin order, outline, the clock tree and the place of every cell that stays are release
-1.0's.
+same RTL and scripts, and the ECO is a set of patches in ``eco/``, a synthesis that follows the
+release's, a comparison that finds the 27 register inputs whose logic changed, and one layout
+script (``flow/eco_change.tcl``) that brings their new cones and 254 new flops into the routed
+database. Ports, pins, pin order, outline, the clock tree and the place of every cell that stays
+are release 1.0's.
 
 Sign-off
 --------
 
-The release is signed off by two runs, each from a fresh clone and an empty build folder.
+The release has its own sign-off configuration, ``signoff/kokyu_lin_eco.toml``, and is signed
+off by two runs, each from a fresh clone and an empty build folder.
 
 - Run 12, at commit ``cf4ac67`` (the same RTL, patches, flow and layout script), is the whole
   sign-off of the ECO configuration recorded in ``runs/signoff.csv``: SIGNOFF PASS, and every
@@ -96,8 +97,8 @@ What went unchecked
 Open weaknesses
 ---------------
 
-- The global route of the ECO left eight gcell edges one track over the adjusted capacity,
-  under the full capacity; detailed routing was clean.
+- The global route of the ECO left eight gcell edges over the adjusted capacity (seven by
+  one track, one by two), under the full capacity; detailed routing was clean.
 - The ECO adds 1,405 repair buffers to 1,708 cells of new logic, mostly on the new 42-bit
   compare, whose inputs the change had to place in the crowded sequencer band.
 - Two mutant survivors of the draws beyond the sign-off's default one change a port, each by

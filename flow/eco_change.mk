@@ -45,7 +45,7 @@ $(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/stamps/synth $(ECO_DIR)/release_synth/$
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/synth.files
 	$(call synthesize_like,$(ECO_DIR)/synth,$(ECO_DIR)/synth.files,$(ECO_DIR)/release_synth)
-	@grep -h "FLOW-040\|FLOW-063" $(ECO_DIR)/synth.log | cut -c1-160
+	@$(call synthesis_summary,$(ECO_DIR)/synth.log)
 
 # CHANGED CONES
 # An equivalence run with the registers cut open finds the register inputs whose logic

@@ -44,5 +44,5 @@ DRC markers, router         0, 0                  0, 0
 The figures in the second column come from a partial sign-off run (ir, power, drc, routing,
 slack, clocks, electrical) and the project's checks on this layout; the whole run that follows is
 run 09. The worst VDD point is now a core row just below the lane-2 SRAM, on an M2 rail that the
-grid generator reports without a via up (PDN-0257, once for each SRAM). Cutting the SRAM grid's
-vertical halo to 0.54 um cleared that warning and gave 0.95% in a trial, but was not applied.
+grid generator reports without a via up (once for each SRAM). Cutting the SRAM grid's vertical
+halo to 0.54 um cleared that warning and gave 0.95% in a trial, but was not applied.

@@ -19,10 +19,9 @@ The layout is byte for byte the one of the trial build that the DRC and IR runs 
 Grid beside the SRAMs
 ---------------------
 
-The grid generator warned once for each SRAM (PDN-0257)::
-
-    Rails beside macro g_lane\[0\].u_capture.u_sram.u_macro have no via up over two pitches of
-    the straps: VDD (0.0000, 24.8310) - (21.0720, 24.8490) on M2 (1 in all).
+The grid generator warned once for each SRAM that one M2 rail beside it had no via up within
+two strap pitches. At the lane 0 SRAM this was 21 um of VDD rail at y 24.83 um, from x 0 to
+21.07 um. That warning is kept as printed with the tools (``tools/logs/run10_grid_warning.txt``).
 
 The rows stop 1.08 um from each SRAM, and the SRAM grid used the same halo. The rail between
 the last row and the halo therefore lay on the halo's edge, where the core's M5 straps ended,
@@ -126,7 +125,7 @@ Figure                          Run 09              Run 10
 Verdict                         PASS                PASS
 Faults (own checks)             N/A, none listed    9 of 9 caught
 Die area goal                   \-                  20,301 um2, passed
-Grid warnings (PDN-0257)        4                   0
+Rails without a via up (grid)   4                   0
 IR drop, VDD / VSS              1.25% / 1.11%       0.95% / 1.11%
 Setup, ``func``, SS             +21.8 ps            +24.8 ps
 Hold, FF / SS                   +9.3 / +29.8 ps     +9.3 / +30.0 ps

@@ -7,8 +7,9 @@ release 1.1 (``cf4ac67``): ``make eco-signoff SIGNOFF_ECO_OPTIONS="--record -j 1
 rebuilt release 1.0's database, the patched sources, the ECO's synthesis, comparison, layout
 ECO, fill, GDS and hand-off set, and then ran the sign-off command and the own checks, in 26
 minutes. It gave SIGNOFF PASS with 29 checks passed (N/A: antenna, rebuilt, levels, faults,
-record), and every own check passed. ``runs/signoff.csv`` holds its figures under
-``kokyu_lin_eco``.
+record), and every own check passed. Among them, the equivalence checker proved the ECO's final
+netlist equal to the patched RTL (its verdict line is in ``tools/logs/run12_eco_equiv.txt``).
+``runs/signoff.csv`` holds the run's figures under ``kokyu_lin_eco``.
 
 ::
 
@@ -20,7 +21,6 @@ record), and every own check passed. ``runs/signoff.csv`` holds its figures unde
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS kokyu_lin_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    scan_shift: PASS 9 chains, 8629 flops, 0 of them failing
-   eqcheck ... Verdict: EQUIVALENT (exit 0)
 
 The change
 ----------
@@ -77,8 +77,8 @@ Two sign-off runs with ``--only`` on trial f then failed, and the script was men
   flops.
 
 The last ECO stage (run 12's build): 3,113 cells added in all (the 1,708 planned and 1,405
-buffers of the repair), 5,443 nets routed again, eight edges one track over the
-adjusted capacity and none over the full one, 0 router violations, 0 antenna violations,
+buffers of the repair), 5,443 nets routed again, eight gcell edges over the adjusted capacity (seven by one
+track, one by two) and none over the full one, 0 router violations, 0 antenna violations,
 setup +24.8 ps and hold +7.9 ps on the stage's own extraction.
 
 Targets of the change

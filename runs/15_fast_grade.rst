@@ -13,10 +13,10 @@ Global routing
 --------------
 
 Every build up to the last stopped at the route stage's gate, which refuses detailed routing
-while any gcell edge is over its adjusted capacity. Each time one or two M6 edges were one
-track over, with free tracks left ("all have free tracks"), in the shared band where the
-correlators and the sequencer sit. Release 1.1 adds the dead-band compare and the hold count to
-the sequencer, and the nets at the edges were its logic and the repair buffers of its paths.
+while any gcell edge is over its adjusted capacity. Each time one or two M6 edges in the shared
+band, where the correlators and the sequencer sit, were one track over and still had free
+tracks. Release 1.1 adds the dead-band compare and the hold count to the sequencer, and the nets
+at the edges were its logic and the repair buffers of its paths.
 
 ====  ==========================================  ========  ==========================  =======
 Try   Floorplan and placement                     Place ps  Overflow (edges, where)     GR ps

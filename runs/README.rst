@@ -27,8 +27,8 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 17   DRC and mutant draws      4.8 GS/s    \-      \-    \-        \-        0, three draws   \-        ``17_fast_draws.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
-Run 12's eight gcell edges are one track over the adjusted capacity of the ECO's incremental
-global route and under the full capacity; detailed routing left no violation. Run 16's
+Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
+route (seven by one track, one by two) and under the full capacity; detailed routing left no violation. Run 16's
 figures are the 4.8 GS/s grade's; releases 1.0 and 1.1 gave run 13's figures again there.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
