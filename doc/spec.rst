@@ -138,8 +138,19 @@ Cycle  Work
 13     output register
 =====  ==========================================================
 
-Every multiply gets two stages, because about 650 ps of the 888.8 ps cycle are left for
-logic at the slow corner. Cycle 8 carries only the wire between lanes.
+Every multiply gets two stages, because only about 772 ps of the 888.8 ps cycle are left for
+logic at the slow corner, and a single partial product already takes most of that. Cycle 8
+carries only the wire between lanes.
+
+The logic time comes from the worst setup path of release 1.0's routed layout (run 10 of the
+run records), a partial product of the cubic coefficient in lane 1 (``a3_q[12]`` to
+``cubic_hl_s5[17]``). From the cycle we take 27 ps of uncertainty, 82.8 ps from clock to output
+of the launching LVT scan flop and 16.7 ps of setup, and add back 9.6 ps of clock pessimism
+removal (KOKYU-LIN 4.8 GS/s speed grade, "Budgets at 833.3 ps"). The path spends 752.4 ps in
+logic and keeps +19.5 ps in a timer session with the hand-off parasitics. Sign-off, which
+extracts afresh, gave a worst setup slack of +24.8 ps on the same layout (runs 10 and 11). In
+the 4.8 GS/s grade a stage has about 716 ps of the 833.3 ps cycle, and the grade's worst path,
+a FIR partial product, keeps +25.5 ps in sign-off (run 15).
 
 Dither
 ------
