@@ -9,17 +9,19 @@ outline, LEF abstract and supply pins are release 1.1's, and so are the register
 release 1.0.
 
 The grade is release 1.1's patched RTL synthesized at 833.3 ps and laid out afresh by release
-1.0's flow scripts in a build folder of their own (KOKYU-LIN 4.8 GS/s speed grade). Its
-constraints are release 1.0's with the ``clk_adc`` period line changed and nothing else. Its
-own settings make the shared band of the correlators and the sequencer one row pair taller and
-one row pair higher and lower the placement density from 0.62 to 0.58, which cleared global
-routing. No RTL change, useful skew or threshold setting of its own was needed. Releases 1.0
-and 1.1 stay as they were, and ``make`` rebuilds their DEFs byte for byte.
+1.0's flow scripts in a build folder of their own, ``build/fast/`` (KOKYU-LIN 4.8 GS/s speed
+grade). Its constraints are release 1.0's with the ``clk_adc`` period line changed and nothing
+else. Its own settings (``flow/fast_settings.tcl``) make the shared band of the correlators and
+the sequencer one row pair taller and one row pair higher and lower the placement density from
+0.62 to 0.58, which cleared global routing. No RTL change, useful skew or threshold setting of
+its own was needed. Releases 1.0 and 1.1 stay as they were, and ``make`` rebuilds their DEFs
+byte for byte.
 
 Sign-off
 --------
 
-The grade is signed off by two runs, each from a fresh clone and an empty build folder.
+The grade has its own sign-off configuration, ``signoff/kokyu_lin_fast.toml``, and is signed
+off by two runs, each from a fresh clone and an empty build folder.
 
 - Run 15, at commit ``92d1f49`` (the same flow, settings and sources), is the whole sign-off of
   the grade's configuration recorded in ``runs/signoff.csv``: SIGNOFF PASS, and every own check
