@@ -44,10 +44,11 @@ $(FLOW_BUILD)/trial_%/$(DESIGN).v: $(FLOW_BUILD)/stamps/synth
 	$(call synthesize,$(FLOW_BUILD)/trial_$*,$(FLOW_BUILD)/trial_$*.files,$*)
 
 # FLOORPLAN, PINS, GRID AND SCAN FLOPS
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
 FLOORPLAN_INPUTS = flow/setup.tcl flow/settings.tcl $(GRADE_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/scan_swap.tcl flow/pin_order.csv $(SDC_FILES) $(FLOW_BUILD)/synth/$(DESIGN).v
+	flow/scan_swap.tcl flow/pin_order.csv $(SDC_FILES) $(SYNTH_NETLIST)
 
-$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
+$(FLOW_BUILD)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call input_stamp,$(FLOORPLAN_INPUTS))
 
 $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/stamps/floorplan
@@ -87,18 +88,19 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function eco-function ci-flow fast-function fast-ci-flow
+ci: function eco-function ci-flow fast-function fast-ci-flow spare-function spare-ci-flow
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
-# the ECO of release 1.1 on its database, then the 4.8 GS/s grade.
+# the ECO of release 1.1 on its database, then the 4.8 GS/s grade and its layout with spare cells.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend handoff eco-handoff fast-handoff
+signoff: backend handoff eco-handoff fast-handoff spare-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_OPTIONS) || status=1; $(MAKE) -k fast-checks || status=1; \
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_SPARE_OPTIONS) || status=1; $(MAKE) -k spare-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -110,3 +112,4 @@ include scripts/checks.mk
 -include flow/backend.mk
 include flow/eco_change.mk
 include flow/fast.mk
+include flow/spare.mk

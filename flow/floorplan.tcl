@@ -1,5 +1,6 @@
 source flow/setup.tcl
-read_verilog $build_dir/synth/$design.v
+# A derivative may share the synthesis of another build.
+read_verilog [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/synth/$design.v"}]
 link_design $design
 read_sdc $func_sdc
 set block [ord::get_db_block]

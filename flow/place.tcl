@@ -10,6 +10,11 @@ global_placement -timing_driven -density $place_density
 write_db $build_dir/3_1_global.odb
 write_def $build_dir/3_1_global.def
 
+# SPARE CELLS
+# A layout with spare cells places them now, so that the scan chains and the second placement
+# take them in.
+if {[info exists spare_script]} { source $spare_script }
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $place_density
