@@ -73,6 +73,20 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# LOST PORT BUFFERS
+# Timing repair removes buffers that it finds of no use, and has taken out a scan input's port
+# buffer. A port left bare gets its buffer back, held with dont_touch.
+set lost 0
+foreach port [unbuffered_ports] {
+  set net [get_full_name [get_nets -of_objects [get_ports $port]]]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -buffer_name port_buffer_lost_$lost \
+    -net_name port_net_lost_$lost]
+  set_dont_touch $buffer
+  puts "Port buffer for $port put back: [get_full_name $buffer]"
+  incr lost
+}
+if {$lost} { detailed_placement }
 check_placement
 
 # CHECKS
