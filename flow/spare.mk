@@ -15,7 +15,7 @@ SPARE_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(SPARE_S
 spare_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(SPARE_VARIABLES)
 
 .PHONY: spare-place spare-ci-flow spare-backend spare-handoff spare-checks spare-equiv spare-check-lef \
-	spare-check-plan spare-function spare-signoff
+	spare-check-plan spare-check-base spare-base-digest spare-function spare-signoff
 
 # FLOW
 spare-place: fast-synth
@@ -48,11 +48,19 @@ SPARE_CHECK_VARIABLES = CHECK_DIR=$(SPARE_DIR)/checks CHECK_LAYOUT=$(SPARE_DIR)/
 	CHECK_SPEF=$(SPARE_DIR)/handoff/$(DESIGN)_CORNER.spef CHECK_VIEW=$(SPARE_DIR)/handoff/$(DESIGN)_CORNER.lib \
 	CHECK_VIEW_SDC=$(SPARE_DIR)/handoff/$(DESIGN)_func_CORNER.sdc CHECK_SYNTH=$(SPARE_NETLIST)
 
-spare-checks: spare-check-plan spare-check-lef spare-equiv
+spare-checks: spare-check-plan spare-check-base spare-check-lef spare-equiv
 	$(spare_make) -k $(SPARE_CHECK_VARIABLES) checks check-floorplan
 
 spare-check-plan:
 	python3 scripts/spare_check.py $(SPARE_DIR)/back/6_final.def $(SPARE_CHECK_OPTIONS)
+
+# A metal-only change must start from release 1.3's layout as released. The digests of its
+# placement and supply wiring are written from the release run's DEF and committed.
+spare-check-base:
+	python3 scripts/base_digest.py $(SPARE_DIR)/back/6_final.def --check flow/spare_base.txt
+
+spare-base-digest:
+	python3 scripts/base_digest.py $(SPARE_DIR)/back/6_final.def --write flow/spare_base.txt
 
 spare-check-lef:
 	python3 scripts/lef_match.py $(ECO_HANDOFF)/$(DESIGN).lef $(SPARE_DIR)/handoff/$(DESIGN).lef

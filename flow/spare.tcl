@@ -129,6 +129,30 @@ proc region_group {x y} {
   return NULL
 }
 
+# Packs cells of the given widths left to right from a start site, past the fixed cells of the
+# row. Returns their x, or nothing if the row ends first.
+proc pack {start widths obstacles row_box site} {
+  set cursor $start
+  set places {}
+  foreach cell_width $widths {
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$x0 < $cursor + $cell_width && $x1 > $cursor} {
+          set cursor [expr {[$row_box xMin] + $site * int(ceil(($x1 - [$row_box xMin]) / double($site)))}]
+          set moved 1
+        }
+      }
+    }
+    if {$cursor + $cell_width > [$row_box xMax]} { return {} }
+    lappend places $cursor
+    set cursor [expr {$cursor + $cell_width}]
+  }
+  return $places
+}
+
 # GROUPS
 # Every input of a spare gate and the data input of the spare flop hang on the group's tie cell.
 # The flop joins the clk_adc tree and the scan chains like any other register, so a change
@@ -145,42 +169,52 @@ foreach position $positions {
   set row [row_at $x $y]
   set row_box [$row getBBox]
   set site [[$row getSite] getWidth]
-  set width 0
+  set widths {}
   foreach entry $mix {
     lassign $entry kind master count
-    incr width [expr {$count * [$master getWidth]}]
+    for {set number 0} {$number < $count} {incr number} { lappend widths [$master getWidth] }
   }
-  set cursor [expr {[$row_box xMin] + $site * int(floor(($x - $width / 2 - [$row_box xMin]) / double($site)))}]
-  set cursor [expr {max($cursor, [$row_box xMin])}]
-  set group [region_group $x $y]
-  set row_fixed [lmap box $fixed { if {[lindex $box 1] < [$row_box yMax] && [lindex $box 3] > [$row_box yMin]} { set box } else continue }]
+  set width [tcl::mathop::+ {*}$widths]
+  set row_fixed [lmap box [concat $fixed $placed] {
+    if {[lindex $box 1] < [$row_box yMax] && [lindex $box 3] > [$row_box yMin]} { set box } else continue
+  }]
+
+  # A fence's edge is an obstacle of no width, so that no spare straddles a lane or channel
+  # fence, and each joins the fence it stands in.
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+      foreach edge [list [$box xMin] [$box xMax]] {
+        lappend row_fixed [list $edge [$row_box yMin] $edge [$row_box yMax]]
+      }
+    }
+  }
+
+  # Centred on its column where the row allows, else moved west site by site, as at the east
+  # channels, where the row ends at the SRAM's halo.
+  set start [expr {[$row_box xMin] + $site * int(floor(($x - $width / 2 - [$row_box xMin]) / double($site)))}]
+  set start [expr {max($start, [$row_box xMin])}]
+  set places [pack $start $widths $row_fixed $row_box $site]
+  while {![llength $places] && $start - $site >= [$row_box xMin]} {
+    set start [expr {$start - $site}]
+    set places [pack $start $widths $row_fixed $row_box $site]
+  }
+  if {![llength $places]} { error "$name does not fit in its row at ($x, $y)" }
+
   set tie_net [odb::dbNet_create $block ${name}_low]
   set cells {}
   foreach entry $mix {
     lassign $entry kind master count
     for {set number 0} {$number < $count} {incr number} {
       set inst [odb::dbInst_create $block $master ${name}_${kind}_$number]
-
-      # next free sites in the row
       set cell_width [$master getWidth]
-      set moved 1
-      while {$moved} {
-        set moved 0
-        foreach box [concat $row_fixed $placed] {
-          lassign $box x0 y0 x1 y1
-          if {$y0 < [$row_box yMax] && $y1 > [$row_box yMin] && $x0 < $cursor + $cell_width && $x1 > $cursor} {
-            set cursor [expr {[$row_box xMin] + $site * int(ceil(($x1 - [$row_box xMin]) / double($site)))}]
-            set moved 1
-          }
-        }
-      }
-      if {$cursor + $cell_width > [$row_box xMax]} { error "$name does not fit in its row at ($x, $y)" }
+      set places [lassign $places cursor]
       $inst setOrient [$row getOrient]
       $inst setLocation $cursor [$row_box yMin]
       $inst setPlacementStatus FIRM
       lappend placed [list $cursor [$row_box yMin] [expr {$cursor + $cell_width}] [$row_box yMax]]
-      set cursor [expr {$cursor + $cell_width}]
       set area [expr {$area + $cell_width * [$master getHeight] / double($dbu * $dbu)}]
+      set group [region_group [expr {$cursor + $cell_width / 2}] [$row_box yMin]]
       if {$group ne "NULL"} { $group addInst $inst }
 
       # inputs

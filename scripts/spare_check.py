@@ -565,6 +565,25 @@ def check_function(layout, cells, failures):
     return by_kind
 
 
+def check_inputs(layout, failures):
+    """Every input pin of every cell on a net with one driver, so that no change leaves a gate floating."""
+    for name, component in sorted(layout.components.items()):
+        master = layout.masters.get(component[0])
+        if master is None:
+            raise CannotCheck(f"no LEF describes {component[0]} of {name}")
+        for pin, data in master["pins"].items():
+            if data["direction"] != "INPUT" or data["use"] in ("POWER", "GROUND"):
+                continue
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                failures.append(("floating", f"{name} input {pin} ({component[0]}) is not connected"))
+                continue
+            sources = layout.drivers(net)
+            if len(sources) != 1:
+                failures.append(("floating", f"{name} input {pin} ({component[0]}) is on net {net} "
+                                             f"with {len(sources)} drivers"))
+
+
 # REACH
 
 def centre(component, masters, units):
@@ -680,6 +699,7 @@ def check(arguments):
     check_gates(layout, cells, failures)
     check_flops(layout, cells, failures)
     by_kind = check_function(layout, cells, failures)
+    check_inputs(layout, failures)
 
     # REACH OVER THE STANDARD-CELL AREA
     rows = samples(design, masters, sites)

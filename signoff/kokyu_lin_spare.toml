@@ -88,6 +88,14 @@ command = "make spare-check-plan"
 says = "is not fixed"
 needs = ["build/spare/back/6_final.def"]
 
+# the same spare flop moved, against the committed digest of release 1.3's placement
+[[fault]]
+name = "base_moved"
+build = "python3 tests/faults/spare_unfixed.py build/spare/back/6_final.def"
+command = "make spare-check-base"
+says = "placement differs"
+needs = ["build/spare/back/6_final.def"]
+
 # dout_2[5] moved one M5 track east in the LEF abstract of release 1.3
 [[fault]]
 name = "lef_pin_shift"
