@@ -25,6 +25,8 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 15   whole sign-off, PASS      4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``15_fast_grade.rst``
 16   release run, 1.0 to 1.2   4.8 GS/s    +25.5   0     +9.6      0         0                20,301    ``16_release_1_2.rst``
 17   DRC and mutant draws      4.8 GS/s    \-      \-    \-        \-        0, three draws   \-        ``17_fast_draws.rst``
+18   spares, sign-off PASS     1.3 spares  +24.7   0     +9.4      0         0                20,301    ``18_spare_cells.rst``
+19   whole sign-off, PASS      1.3 spares  +19.2   0     +9.1      0         0                20,301    ``19_spare_signoff.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -33,6 +35,7 @@ figures are the 4.8 GS/s grade's; releases 1.0 and 1.1 gave run 13's figures aga
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
-(``kokyu_lin_eco``), and run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``). ``kokyu_lin.png``
-is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run 12's and
-``kokyu_lin_fast.png`` run 15's, each scaled to 360 pixels wide.
+(``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``) and run 19 for release
+1.3 with spare cells (``kokyu_lin_spare``). ``kokyu_lin.png`` is run 10's routed layout from
+``make picture``, ``kokyu_lin_eco.png`` run 12's, ``kokyu_lin_fast.png`` run 15's and
+``kokyu_lin_spare.png`` run 19's, each scaled to 360 pixels wide.

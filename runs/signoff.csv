@@ -47,3 +47,19 @@ kokyu_lin_fast,setup_slack_ns,0.025524
 kokyu_lin_fast,synth_cells,52025
 kokyu_lin_fast,timed_endpoints,35378
 kokyu_lin_fast,wire_length_um,334497
+kokyu_lin_spare,bench_cycles,24491
+kokyu_lin_spare,bench_latency_cycles,13
+kokyu_lin_spare,bench_samples_per_cycle,4
+kokyu_lin_spare,cell_area_um2,8940.79
+kokyu_lin_spare,core_area_um2,20232.4
+kokyu_lin_spare,die_area_um2,20301
+kokyu_lin_spare,excepted_endpoints,276
+kokyu_lin_spare,exceptions,12
+kokyu_lin_spare,hold_slack_ns,0.009075
+kokyu_lin_spare,max_delays_ns,10.8333
+kokyu_lin_spare,period_ns,0.8333
+kokyu_lin_spare,power_mw,66.6387
+kokyu_lin_spare,setup_slack_ns,0.019207
+kokyu_lin_spare,synth_cells,52025
+kokyu_lin_spare,timed_endpoints,35654
+kokyu_lin_spare,wire_length_um,344979
