@@ -350,7 +350,7 @@ and found as the plan gives them. The plan and the layout were then fixed as bel
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - Nothing ties a change's frozen start to the released 1.3: a rebuild with a newer placer
        could put a cell one site away, and ``base_layers`` would compare the change with that
        rebuild and pass.
@@ -359,21 +359,21 @@ and found as the plan gives them. The plan and the layout were then fixed as bel
        with their generator, and a rebuilt 1.3 or a change's layout must match them.
      - Own check ``make spare-check-base`` and its planted fault (a spare moved one site);
        release run 20 rebuilt 1.3 and matched.
-   * - S2
+   * - P2
      - A one-bit fix on a lane path at +25.5 ps fails setup: an RVT INVx1 takes 24 to 29 ps at
        SS before the detour to the spare.
      - medium
      - One inverter a group is an LVT INVx2 (about 14 ps). The plan states that a path with
        less than about 20 ps cannot take a spare gate.
      - Spare check counts ``inv_lvt`` in every group (run 19).
-   * - S3
+   * - P3
      - The hold margin of a direct path into a spare flop leaves out the flop's hold time and
        OCV, and takes the spread from the clock tree stage: it misses by up to about 14 ps.
      - medium
      - The plan gives the margin with hold time and 5% derate, takes the spread from the routed
        layout, and plans two buffers for a direct path.
      - Own check clock insertion and skew at FF (run 19); sign-off ``slack`` at FF for a change.
-   * - S4
+   * - P4
      - A flop moved to ``clk_apb`` is left in no chain, and the joined hop of its old chain is
        not timed.
      - medium
@@ -381,26 +381,26 @@ and found as the plan gives them. The plan and the layout were then fixed as bel
        corner, which covers the joined hops, and the shift check reads chains and inversions
        from the netlist.
      - Sign-off ``slack`` in mode ``shift``; own scan shift check (run 19, nine chains).
-   * - S5
+   * - P5
      - A change that takes a design cell leaves the inputs it drove undriven, and no check
        sees an undriven input that reaches no output.
      - medium
      - Every input cut from its driver is tied to a group's tie net, and the spare check fails
        on any cell input in the layout that is open or not driven exactly once.
      - Own check ``make spare-check-plan`` (seen to fail on one input disconnected; run 19).
-   * - S6
+   * - P6
      - The spare flops' clock power (about 0.14 mW at TT) is missing from the cost, and no IR
        figure is given.
      - medium
      - The cost table gives it, and the release record gives power and IR drop against
        release 1.2.
      - Sign-off ``power`` and ``ir`` (runs 19 and 20).
-   * - S7
+   * - P7
      - ``layers`` holds only M8, M9 and their vias, so a change that cuts a lower strap passes.
      - medium
      - The supply wiring of every layer is held by its digest.
      - Own check ``make spare-check-base``.
-   * - S8
+   * - P8
      - Equivalence against the changed RTL's synthesis alone leaves the RTL-to-netlist step
        unproved, and used spare flops keep their group names.
      - medium
@@ -408,32 +408,32 @@ and found as the plan gives them. The plan and the layout were then fixed as bel
        renamed registers and prove clock gates as enables. Release 1.3 passes both with its
        unused spare flops.
      - Sign-off ``equiv`` and ``rtl`` (run 19).
-   * - S9
+   * - P9
      - A change's own flow could run placement, repair, the tree builder or fill, and the
        spare check would fail a correct change.
      - low
      - The plan limits a change's flow to incremental routing, extraction and timing, and the
        spare check takes the list of used spares for a change.
      - Plan, "The metal-only change"; not tested until a change is made.
-   * - S10
+   * - P10
      - The kit has no antenna data, so a long new wire to a spare passes, and no diode can be
        added.
      - low
      - The plan says the check is empty on this kit and keeps new wires to the nearest group.
      - Sign-off ``antenna`` N/A (run 19).
-   * - S11
+   * - P11
      - The band's extent and utilization are not given, so the density argument cannot be
        checked.
      - low
      - The plan gives the grade's band (y 82.08 to 97.20 um) and its use with and without
        the groups.
      - Global route with no overflow (run 19).
-   * - S12
+   * - P12
      - The hold-window estimate leaves out the reset: the scan flop has no reset pin.
      - low
      - One gate a flag added to the estimate.
      - Plan, "Mix".
-   * - S13
+   * - P13
      - Some mix figures do not add up (1,444 of 1,454 cells, 76 of 86, 15% for one flop in 13
        cells, a fifth for 26%).
      - low

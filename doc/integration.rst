@@ -198,6 +198,53 @@ TT      171.7 to 188.4 ps     165.5 ps     16.7   177.9 to 179.6 ps   74.0 to 75
 FF      137.7 to 154.9 ps     134.9 ps     17.1   144.8 to 145.9 ps   59.8 to 61.2 ps
 ======  ====================  ===========  =====  ==================  ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the 4.8 GS/s grade laid out again with 138 groups of spare cells (KOKYU-LIN
+spare cells). It takes release 1.2's place on the chip. Ports, pin positions and order, outline,
+the LEF abstract (obstructions included) and the supply pins are release 1.2's, which are
+release 1.1's, and the registers, the 13-cycle latency and the constraints are unchanged, so
+firmware does not change. ``make spare-handoff`` builds its hand-off set into
+``build/spare/handoff/``, with the same files as above. The netlist holds the spares
+(``spare_g*``), whose outputs are open and whose flops are in the scan chains, so the chains
+are 17 or 18 flops longer. For the chip 1.3 changes:
+
+- The views. The layout is new, so the timing models carry its own clock insertion, from the
+  table below (own clock check, run 19). The chip retimes with them and balances its
+  ``clk_adc`` pins to the release it builds with.
+- Scan. Each ``clk_adc`` chain holds 1,085 or 1,086 flops (release 1.2: about 1,068), and the
+  ``clk_apb`` chain 82, as before. The test program takes the new lengths from the netlist.
+- Power. At the workload one instance takes 66.6 mW (release 1.2: 65.9 mW), 29.4 mW of it in
+  the SRAMs. Leakage at SS is 1.158 mW (release 1.2: 1.139 mW).
+- IR drop. The macro's own drop is 0.97% on VDD and 1.14% on VSS, as for release 1.2, so the
+  chip's share stays 1.03% on VDD and 0.86% on VSS.
+
+======  ====================  ===========  =====  ==================  ==================
+Corner  ``clk_adc`` late      Mean         Skew   SRAM clock pins     ``clk_apb`` late
+======  ====================  ===========  =====  ==================  ==================
+SS      222.4 to 240.8 ps     213.3 ps     18.4   232.6 to 239.7 ps   97.7 to 99.9 ps
+TT      167.2 to 181.8 ps     161.1 ps     14.6   174.8 to 179.8 ps   73.1 to 74.7 ps
+FF      135.0 to 148.8 ps     131.7 ps     13.8   141.6 to 146.0 ps   59.0 to 60.6 ps
+======  ====================  ===========  =====  ==================  ==================
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change made on 1.3's spares keeps every cell of the macro in place and changes only its wires
+and vias on M1 to M7. It is handed over as a full hand-off set built like 1.3's, and:
+
+- The LEF abstract, the pin-order file and the supply pins are 1.3's. Sign-off of the change
+  holds the ports, pin shapes, pin order, outline and base layers of 1.3, and the project's
+  digest check shows that the placement of every cell and the supply wiring are 1.3's. The
+  chip's floorplan and routing do not change.
+- The GDS differs from 1.3's in the metal and via layers only, so the base-layer masks of 1.3
+  serve the change and only the macro's metal masks are made again.
+- The netlist, parasitics and timing models are new. The chip retimes with them, and reruns
+  its own checks of the macro's pins.
+- The change's release note names the function changed, the spares used by group, and its own
+  sign-off run.
+
 What rests on estimates
 -----------------------
 

@@ -32,7 +32,7 @@ cell that is added, removed, moved or swapped, filler included. The function che
 changed RTL, ``rtl`` compares the final netlist with the changed RTL, and ``equiv`` with the
 changed RTL's synthesis. Both match renamed registers and prove clock gates as enables, so a
 spare flop that keeps its name and takes an enable in front of D can be proved, and release
-1.3 itself passes both with its 138 unused spare flops unmatched (runs record 18).
+1.3 itself passes both with its 138 unused spare flops unmatched (run 19).
 
 The frozen start is 1.3's routed DEF as make rebuilds it from the 1.3 commit. A newer placer or
 router could rebuild it with one cell a site away, and ``base_layers`` would then compare the
@@ -90,15 +90,15 @@ Hold at FF for a flop taken from the spares
 
 The tree builder balanced the spare flops with every other register, so a spare flop's clock
 arrival lies within the tree's spread, which the own clock check measures on the routed layout
-at FF (runs record 18). A direct wire from a register into a spare flop's D keeps the launching
-flop's clock-to-output, about 27 ps at FF with a light load (Liberty, LVT FF table), less the
-arrival difference, the 10 ps hold uncertainty, the flop's hold time of 3.6 to 6.8 ps and the
-on-chip variation. With 5% of derate on about 60 ps of unshared clock path on each side, the
-variation costs about 7 ps. A direct path between flops at the two ends of the spread then
-misses by up to about 14 ps, and takes two spare buffers. A path through one or more spare gates
-needs fewer. Release 1.1's ECO needed 150 hold buffers for 254 new flops. The hold-window fix's
-flags take their D from a spare AO22, so they are expected to need at most one buffer each.
-Each group holds one buffer, and a neighbouring group's can be taken as well.
+at FF: 135.0 to 148.8 ps, 13.8 ps (run 19). A direct wire from a register into a spare flop's
+D keeps the launching flop's clock-to-output, about 27 ps at FF with a light load (Liberty, LVT
+FF table), less the arrival difference, the 10 ps hold uncertainty, the flop's hold time of 3.6
+to 6.8 ps and the on-chip variation. With 5% of derate on about 60 ps of unshared clock path on
+each side, the variation costs about 7 ps. A direct path between flops at the two ends of the
+spread then misses by about 7 to 11 ps, and takes one or two spare buffers. A path through one
+or more spare gates needs fewer. Release 1.1's ECO needed 150 hold buffers for 254 new flops.
+The hold-window fix's flags take their D from a spare AO22, so they are expected to need at most
+one buffer each. Each group holds one buffer, and a neighbouring group's can be taken as well.
 
 Mix
 ---
@@ -174,7 +174,7 @@ Total                                      12       138
 Columns are at most 11.3 um apart and rows at most 16 um, so no point is further than about
 9.8 um from a group's centre, and less from its nearest cell. The spare check measures this on
 the layout: the worst point of the standard-cell area is 8.2 um from the nearest spare, with a
-mean of 3.6 um (runs record 18). Every lane column has 24 groups, the band has a row of eight
+mean of 3.6 um (run 19). Every lane column has 24 groups, the band has a row of eight
 groups across the lane columns, each channel has three groups beside its SRAM, and the rows
 2.16 um inside the south and north edges put twelve groups along each edge, beside the port
 pins. The port registers themselves lie further in (the south input registers over the lower
@@ -199,7 +199,7 @@ Ties, outputs, clock and scan
 - Outputs of spare gates are left open. With every input tied, an open output sits at a fixed
   level, draws nothing, and nothing can depend on it.
 - The kit has no antenna rules, so sign-off's antenna check has nothing to judge (N/A, runs
-  record 18), and a metal-only change cannot add a diode. A change therefore takes the nearest
+  record 18, run 19), and a metal-only change cannot add a diode. A change therefore takes the nearest
   group, within about 15 um of the logic it joins, and keeps new wires short.
 - Spare flops are on the ``clk_adc`` tree, connected to the clock port's net ahead of the tree
   builder, which balances them with the rest. A flop on the tree is ready for hold at FF, and
@@ -224,23 +224,28 @@ spare check confirms after every build that each spare is fixed, tied and unload
 Cost
 ----
 
-=================================  =======================  ==========================
-Figure                             1.2 (run 16)             Expected with the spares
-=================================  =======================  ==========================
-Cells, fill and taps left out      58,344, 8,694.9 um2      about 60,150, 8,892 um2
-Standard-cell rows used            50.6%                    51.8%
-Leakage at SS                      1.14 mW                  +7.2 uW (+0.6%)
-``clk_adc`` registers              8,549                    8,687
-Spare flops' clock pins, TT        \-                       about 0.14 mW
-=================================  =======================  ==========================
+=================================  ===================  ===================  ===================
+Figure                             1.2 (run 15)         Expected             1.3 (run 19)
+=================================  ===================  ===================  ===================
+Cells, fill and taps left out      58,344               about 60,150         60,628
+Cell area                          8,694.9 um2          8,892 um2            8,940.8 um2
+Leakage at SS                      1.139 mW             +7.2 uW (+0.6%)      1.158 mW
+``clk_adc`` registers              8,549                8,687                8,687
+Power (workload, TT)               65.9 mW              +0.14 mW             66.6 mW
+Setup slack, SS                    +25.5 ps             unchanged            +19.2 ps
+=================================  ===================  ===================  ===================
 
 - Leakage is the spares' Liberty state mean at SS: 52.3 nW a group, of which 25.3 nW is the
   LVT flop and 9.7 nW the LVT inverter. With every input tied low it is about a tenth less.
 - The spare flops' clock pins take about 0.7 fJ a cycle each (Liberty), about 0.14 mW for the
   138 flops at 1.2 GHz, which is about 0.2% of the grade's workload power, and more than the
   leakage.
-- Timing is not expected to move, since spares are fixed before the placer spreads the logic
-  around them, and each gate is tied and unloaded.
+- Timing was not expected to move, since spares are fixed before the placer spreads the logic
+  around them, and each gate is tied and unloaded. Run 19 gave 6.3 ps less setup slack than the
+  grade on the same class of path (a FIR partial product), and its repair left 312 more SLVT
+  cells, which with the spares' own 7.2 uW make the 19 uW of added leakage. Run 18's build of
+  the same plan without the LVT inverters gave +24.7 ps, so the loss lies within the spread
+  between builds.
 - The shared band is 15.12 um tall in the grade (y 82.08 to 97.20 um), where the
   specification's floorplan has release 1.0's 12.96 um. The grade needed that height and a
   density of 0.58 to clear global routing. Its rows across the lane columns hold 653.3 um2 of
@@ -248,7 +253,7 @@ Spare flops' clock pins, TT        \-                       about 0.14 mW
   2.3% of the grade's cell area on fixed sites, so the target density is lowered by that share,
   to 0.57, to leave the same free area around each movable cell. At 0.58 a build overflowed
   global routing by one track at one band edge and at the mouth of the lane 0 channel. At 0.57
-  it routed with no overflow (runs record 18).
+  it routed with no overflow (runs record 18), as did the final layout (run 19).
 - The IR drop follows the power, to which the spares add their leakage and the flops' clock
-  pins, about 0.2%. The macro's own drop and the chip's remaining share are in the integration
-  notes, measured by sign-off (runs record 18).
+  pins, about 0.2%. Sign-off measured 0.97% on VDD and 1.14% on VSS, as for the grade (run
+  19), so the chip's share of the 2% stays 1.03% on VDD and 0.86% on VSS.

@@ -43,7 +43,7 @@ d keeps one-row groups and lowers the target density by the spares' share of the
 (2.2%) from 0.58 to 0.57, so that the movable cells find the free area they had in the grade.
 It routed with no overflow and no violation, and run 18 is its whole sign-off.
 
-e is the layout after the plan's review (rows S1 to S13 of the design review). One RVT
+e is the layout after the plan's review (rows P1 to P13 of the design review). One RVT
 inverter a group became an LVT INVx2. The groups grew from 5.24 to 5.29 um, and the east channel
 groups no longer fitted centred in rows that end at the SRAM halo, so the placement script now
 packs a group past the fixed cells from the west, site by site. The first such build failed
