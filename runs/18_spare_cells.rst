@@ -83,3 +83,32 @@ Cells placed                        58,344                  60,338
 ==================================  ======================  ======================
 
 Not checked on build d: DRC beyond the sign-off's default draw of 42 windows.
+
+Own checks on bad inputs
+------------------------
+
+The spare check was run on a cut-down copy of the grade's routed DEF with 144 groups of the mix
+added, and on single faults planted in copies of it. The copies were made for this run and are
+not kept. Each fault failed as it should:
+
+=====================================================  ====  =========================================
+Fault                                                  Exit  Printed
+=====================================================  ====  =========================================
+none                                                   0     PASS 1728 spares in 144 groups
+a spare flop unfixed and moved (the planted fault)     1     spare_g000_flop_0 is not fixed
+a spare gate input taken off its tie net               1     input B is not connected
+a logic cell's input moved onto a spare's output       1     output Y drives ..., shares net ...
+one spare of a group deleted                           1     143 xor2 spares, expected 144
+a group moved away from its place                      1     reach 10.60 um ... exceeds 10 um
+a logic input moved onto a spare flop's QN             1     QN reaches ... not a scan input
+a second chain's input moved onto a spare flop's QN    1     QN reaches 2 scan inputs
+a logic cell's input disconnected (release 1.3 DEF)    1     input A ... is not connected
+the LVT cell LEF left out                              2     cannot check: no LEF describes ...
+the NETS section removed                               2     cannot check: ... has no NETS section
+``spare_groups`` set twice in the settings             2     cannot check: ... 2 times, not once
+the grade's DEF, which has no spares                   1     168 problems
+=====================================================  ====  =========================================
+
+The digest check failed on a copy of 1.3's DEF with one spare moved one site (placement
+differs, exit 1), on a copy with one supply wire moved (supply wiring differs, exit 1) and on a
+truncated DEF (cannot check, exit 2), and passed on the DEF it was written from.
