@@ -37,8 +37,8 @@ spare flop that keeps its name and takes an enable in front of D can be proved, 
 The frozen start is 1.3's routed DEF as make rebuilds it from the 1.3 commit. A newer placer or
 router could rebuild it with one cell a site away, and ``base_layers`` would then compare the
 change with that rebuild and pass while the masks no longer fit the base layers made from the
-release. ``flow/spare_base.txt`` therefore holds two digests of the release run's DEF, written
-by ``scripts/base_digest.py``: the placement of every cell (name, master, place, orientation,
+release. ``flow/spare_base.txt`` therefore holds two digests of 1.3's DEF, written by
+``scripts/base_digest.py`` from run 19's build and matched by the release run's rebuild: the placement of every cell (name, master, place, orientation,
 status, fill and taps included) and the supply wiring. ``make spare-check-base`` fails when a
 rebuilt 1.3, or a change's layout, differs from them in either. The supply digest also holds
 the straps and rails below M8, which ``layers`` cannot hold without holding the signal wiring
@@ -49,8 +49,9 @@ on 1.3's routed database. It runs no placement, no repair that sizes or adds cel
 builder and no fill, since each of these would move or change a base-layer cell. Every input
 that a change cuts from its driver, on a spare or a freed design cell, is tied to the nearest
 group's tie net, and the spare check fails on any cell input in the layout that is open or on
-a net without exactly one driver. For a change, the spare check takes the list of spares it
-used, which then count as taken instead of tied and unloaded.
+a net without exactly one driver. A change's spare check must also take the list of spares
+that it used, which then count as taken instead of tied and unloaded. The check has no such
+list yet, and the first change adds it.
 
 How spares join the logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +164,7 @@ stretch gets a group 2.16 um inside either end, one at the band's centre (y 89.6
 stretch crosses the band, and groups evenly between these, no more than 16 um apart.
 
 =========================================  =======  ======  ==================
-Columns                                    Columns  Groups  x (um)
+Where                                      Columns  Groups  x (um)
 =========================================  =======  ======  ==================
 Lane columns, two a lane                   8        96      27.8 to 99.2
 SRAM channels                              2        24      20.0, 107.1
@@ -198,8 +199,8 @@ Ties, outputs, clock and scan
   that needs a constant 1 takes the group's inverter on the tie net.
 - Outputs of spare gates are left open. With every input tied, an open output sits at a fixed
   level, draws nothing, and nothing can depend on it.
-- The kit has no antenna rules, so sign-off's antenna check has nothing to judge (N/A, runs
-  record 18, run 19), and a metal-only change cannot add a diode. A change therefore takes the nearest
+- The kit has no antenna rules, so sign-off's antenna check has nothing to judge (N/A, runs 18
+  and 19), and a metal-only change cannot add a diode. A change therefore takes the nearest
   group, within about 15 um of the logic it joins, and keeps new wires short.
 - Spare flops are on the ``clk_adc`` tree, connected to the clock port's net ahead of the tree
   builder, which balances them with the rest. A flop on the tree is ready for hold at FF, and
