@@ -27,11 +27,13 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 17   DRC and mutant draws      4.8 GS/s    \-      \-    \-        \-        0, three draws   \-        ``17_fast_draws.rst``
 18   spares, sign-off PASS     1.3 spares  +24.7   0     +9.4      0         0                20,301    ``18_spare_cells.rst``
 19   whole sign-off, PASS      1.3 spares  +19.2   0     +9.1      0         0                20,301    ``19_spare_signoff.rst``
+20   release run, 1.0 to 1.3   1.3 spares  +19.2   0     +9.1      0         0, three draws   20,301    ``20_release_1_3.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
-route (seven by one track, one by two) and under the full capacity; detailed routing left no violation. Run 16's
-figures are the 4.8 GS/s grade's; releases 1.0 and 1.1 gave run 13's figures again there.
+route (seven by one track, one by two) and under the full capacity; detailed routing left no
+violation. Run 16's figures are the 4.8 GS/s grade's, and run 20's are release 1.3's; the older
+releases gave their earlier figures again in both.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
