@@ -16,10 +16,10 @@ synthesis_summary = grep -h "FLOW-040\|FLOW-063" $(1) | cut -c1-160
 run_layout = FLOW_BUILD=$(FLOW_BUILD) REPAIR_DESIGN_OPTIONS=-case_ports laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -20 $(2); exit 1; }; python3 tools/hooks/check_layout_log.py $(2)
 
-# prove_equal NETLIST,FILE_LIST,FOLDER
+# prove_equal NETLIST,FILE_LIST,FOLDER[,REGISTER_MAP]
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below.
-prove_equal = tools/hooks/prove_equal.sh $(1) $(2) $(3) $(FLOW_THREADS)
+prove_equal = tools/hooks/prove_equal.sh $(1) $(2) $(3) $(FLOW_THREADS) $(4)
 
 # Fails when a tool that the flow runs is not installed.
 tools-present:

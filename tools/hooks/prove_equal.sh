@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: prove_equal.sh NETLIST FILE_LIST FOLDER THREADS
+# Usage: prove_equal.sh NETLIST FILE_LIST FOLDER THREADS [REGISTER_MAP]
 set -eu
 netlist=$1
 files=$2
@@ -23,6 +23,11 @@ done
 gatesyn ref --top kokyu_lin $lib_flags --remove-port scan_out --findings "$folder/in/findings.txt" \
   -o "$folder/in/reference.v" $(cat "$files") > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; exit 1; }
 python3 tools/hooks/drop_scan_outputs.py "$netlist" "$folder/in/netlist.v"
+if [ $# -ge 5 ]; then
+  python3 tools/hooks/name_registers.py "$folder/in/netlist.v" "$folder/in/named.v" "$5" \
+    "$(dirname "$files")/synth/kokyu_lin.v"
+  mv "$folder/in/named.v" "$folder/in/netlist.v"
+fi
 rm -rf "$folder/in/stages"
 cp -r "$(dirname "$files")/synth/stages" "$folder/in/stages"
 sed -e "s|@LIBS@|$libs|" -e "s|@THREADS@|$threads|" tools/eqcheck/place.yaml > "$folder/job.yaml"
