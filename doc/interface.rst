@@ -108,7 +108,8 @@ Offset  Name              Fields                                              Re
                           exponent; ``[13:10]`` cubic mantissa, ``[19:14]``
                           cubic exponent
 078     ``SCALE_HOLD``    ``[5:0]`` HOLD, quiet blocks before the dither      1
-                          shift decreases (0 acts as 1)
+                          shift decreases (0 acts as 1); from release 1.4
+                          a quiet block also has no sample in the guard zone
 ======  ================  ==================================================  ==========
 
 A write below the range of DELAY or BLOCK_LOG2 stores the lowest value, and a write above it

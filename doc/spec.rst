@@ -360,39 +360,78 @@ part of the recommendation.
 Dither scaling
 ~~~~~~~~~~~~~~
 
-A sample is near the end of the stage-2 range when ``e1 > 1663`` or ``e1 < -2175``. At a set
-cycle with ``AUTO_SCALE`` on and no commit taken at the decision cycle, the dither shift changes
-as follows, from the samples whose input cycles lie in the previous block:
+A sample is near the end of the stage-2 range when ``e1 > 1663`` or ``e1 < -2175``. A sample is
+in the guard zone when its dither-free residue is at least 4096 or below -6144 (``t`` in quarter
+LSBs, 1024 and -1536 LSB). The guard zone is the near range moved inward by more than the
+dither's largest swing (480 LSB up and 512 LSB down at shift 0), so a level outside the zone
+cannot come near the range at any shift, and a level inside it may do so at a lower shift.
 
-- any sample near the range, and shift below 3: shift increases by one;
-- no sample near the range, shift above the set's minimum shift, and the quiet-block count
-  reaching ``HOLD``: shift decreases by one.
+At a set cycle with ``AUTO_SCALE`` on and no commit taken at the decision cycle, the dither
+shift changes as follows:
+
+- any sample near the range among those whose input cycles lie in the previous block, and shift
+  below 3: shift increases by one;
+- no sample near the range in the previous block, no sample in the guard zone in the guard
+  window, shift above the set's minimum shift, and the quiet-block count reaching ``HOLD``:
+  shift decreases by one.
+
+The guard window of a decision cycle holds the samples whose input cycles run from position 17
+of the block before to position 16 of the decision's own block. ``t`` is registered seven
+cycles after the input register, and the window closes at the decision cycle (position 24). The
+first window after a reset of ``clk_adc`` starts at cycle 0.
 
 ``HOLD`` is ``SCALE_HOLD[5:0]``, and a value of 0 acts as 1. The quiet-block count is the
-number of blocks in a row without a sample near the range while the shift is above the minimum.
-At each of these set cycles:
+number of set cycles in a row without a sample near the range and without a sample in the guard
+zone, while the shift is above the minimum. At each of these set cycles:
 
-- a block with a sample near the range sets the count to 0, whether or not the shift
-  increases;
-- a block without one, with the shift above the minimum, adds one to the count. If the count
-  then equals ``HOLD`` (or ``HOLD`` is 0), the shift decreases by one and the count returns to
-  0;
+- a sample near the range or a sample in the guard zone sets the count to 0. Only the first
+  can increase the shift;
+- with neither, and the shift above the minimum, the count goes up by one. If the count then
+  equals ``HOLD`` (or ``HOLD`` is 0), the shift decreases by one and the count returns to 0;
 - with the shift at the minimum the count stays 0.
 
 The count is therefore at most ``HOLD - 1`` between set cycles. It returns to 0 at every set
 cycle at which ``AUTO_SCALE`` is 0 and no commit is taken, at every set cycle that applies a
 commit (whatever the committed ``AUTO_SCALE`` or ``HOLD``), and at a reset of ``clk_adc``. A
-reset of ``clk_apb`` leaves it alone. A commit thus always starts a new count, so a new
-``HOLD`` never meets a count made under the old one. The count is not readable. With ``HOLD``
-= 1 every block without a sample near the range decreases the shift, as in release 1.0.
+reset of ``clk_apb`` leaves the count and the guard window alone. A commit thus always starts a
+new count, so a new ``HOLD`` never meets a count made under the old one. The count is not
+readable. With ``HOLD`` = 1 every set cycle with the shift above the minimum and neither a
+sample near the range in the previous block nor one in the guard zone in the window decreases
+the shift.
 
-We recommend ``HOLD`` = 32. With an input held at the edge of the stage-2 range, ``HOLD`` = 1
-changes the shift at 15 of 16 set cycles, and ``HOLD`` = 32 about once in 16 blocks on average
-(0.94 to 0.97 in the model's hold study). The changes still come in groups of up to three,
-because an increase is never held, and the block after an increase still sees the old shift in
-its first ``32 + D`` cycles, so the shift can rise twice in a row. The price of a long hold is
-that the dither stays reduced for up to ``HOLD`` blocks per step after the input leaves the
-edge (1.9 ms per step at ``B = 16``).
+Releases 1.1 to 1.3 have no guard zone: a block without a sample near the range counts as quiet.
+An input held at the edge of the stage-2 range then lowered the shift every ``HOLD`` blocks into
+a shift at which it came near the range, and the shift rose again at once, up to three changes
+in 16 blocks. With the guard zone, a level at the edge keeps the shift that its climb reached,
+and the shift comes down once the input has been outside the zone for ``HOLD`` blocks. Increases
+are those of release 1.3, so the first increase after a quiet stretch comes at the same set
+cycle. The block after an increase still sees the old shift in its first ``32 + D`` cycles, so
+the shift can still rise twice in a row on its way up.
+
+The model's hold study runs 1,040 blocks of ``B = 8`` with
+the right coefficients, ``CAL_EN`` 0 and minimum shift 0, for levels of 1300, 1400, 1550, -1900
+and -2050 LSB at the range edge, the busy input, and a level of 1400 LSB that moves to 0 and
+back. At ``HOLD`` = 32, after the first 16 blocks:
+
+=========================================  ================  ================
+Figure                                     Releases 1.1-1.3  Release 1.4
+=========================================  ================  ================
+Shift changes per 16 blocks, mean, held    0.95 to 0.97      0
+Shift changes in any 16 blocks, most, held 3                 0
+Blocks near the range per 1,000, held      29.3 to 30.3      0
+Shift changes in any 16 blocks, moving     3                 2
+Blocks near the range per 1,000, moving    19.5              2.0
+=========================================  ================  ================
+
+The moving level's two changes are the climb after its return, one of them the second rise
+above. We recommend ``HOLD`` = 32. The guard zone has two costs. A held level keeps the shift
+that its climb reached, which is one above the lowest clear shift when the climb rose twice in a
+row (in the study 1400, -1900 and -2050 LSB keep shift 2 where 1 is clear, and 1550 LSB keeps 3
+where 2 is clear), so its dither is half of what the range allows. A level inside the zone
+but clear of the range at a lower shift (from 1024 to about 1183 LSB and from -1536 to about
+-1663 LSB) keeps its shift too. The busy input keeps shift 2, where releases 1.1 to 1.3 spent
+92% of blocks. The price of a long hold is that the dither stays reduced for up to ``HOLD``
+blocks per step after the input leaves the guard zone (1.9 ms per step at ``B = 16``).
 
 Observability of the stage-2 gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
