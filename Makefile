@@ -88,19 +88,21 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function eco-function ci-flow fast-function fast-ci-flow spare-function spare-ci-flow
+ci: function eco-function ci-flow fast-function fast-ci-flow spare-ci-flow metal-function
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
-# the ECO of release 1.1 on its database, then the 4.8 GS/s grade and its layout with spare cells.
+# the ECO of release 1.1 on its database, then the 4.8 GS/s grade, its layout with spare cells and
+# the metal-only change on that layout.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend handoff eco-handoff fast-handoff spare-handoff
+signoff: backend handoff eco-handoff fast-handoff spare-handoff metal-handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_OPTIONS) || status=1; $(MAKE) -k fast-checks || status=1; \
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_SPARE_OPTIONS) || status=1; $(MAKE) -k spare-checks || status=1; \
+	signoff run $(METAL_CONFIG) $(SIGNOFF_METAL_OPTIONS) || status=1; $(MAKE) -k metal-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -113,3 +115,4 @@ include scripts/checks.mk
 include flow/eco_change.mk
 include flow/fast.mk
 include flow/spare.mk
+include flow/metal.mk

@@ -402,6 +402,23 @@ class Layout:
         return loads
 
 
+def read_used(path, failures):
+    """Spares that a metal-only change joined to the logic, and the pins it left tied."""
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames is None or not {"instance", "pin", "connection"} <= set(reader.fieldnames):
+            raise CannotCheck(f"{path} needs the columns instance, pin and connection")
+        for row in reader:
+            if not SPARE.fullmatch(row["instance"]):
+                continue
+            pins = used.setdefault(row["instance"], {})
+            pins[row["pin"]] = row["connection"]
+    if not used:
+        raise CannotCheck(f"{path} lists no spare cell")
+    return used
+
+
 # RULES
 
 def find_spares(layout, mix, groups, failures):
@@ -481,10 +498,36 @@ def check_ties(layout, cells, failures):
                                              f"which is not a spare input"))
 
 
-def check_gates(layout, cells, failures):
+def check_used(layout, cells, used, failures):
+    """A used spare has every input and output in the change, drives a load, and keeps each
+    input that the change ties on its group's tie."""
+    for name in sorted(used):
+        if name not in cells:
+            failures.append(("used", f"{name} is in the list of used spares but is no spare of the layout"))
+            continue
+        cell = cells[name]
+        for pin in layout.pins_of(name, "INPUT"):
+            if cell["flop"] and pin != "D":
+                continue
+            net = layout.pin_net.get((name, pin))
+            if pin not in used[name]:
+                failures.append(("used", f"{name} input {pin} is not in the list of used spares"))
+            elif used[name][pin] == "tie" and not tie_driven(layout, cells, net):
+                failures.append(("used", f"{name} input {pin} should stay tied, but is on net {net}"))
+            elif used[name][pin] != "tie" and tie_driven(layout, cells, net):
+                failures.append(("used", f"{name} input {pin} is still tied"))
+        outputs = [pin for pin in layout.pins_of(name, "OUTPUT") if not (cell["flop"] and pin == "QN")]
+        for pin in outputs:
+            net = layout.pin_net.get((name, pin))
+            others = [other for other in layout.nets.get(net, ()) if other != (name, pin)]
+            if not others:
+                failures.append(("used", f"{name} output {pin} drives nothing"))
+
+
+def check_gates(layout, cells, failures, used=()):
     for name in sorted(cells):
         cell = cells[name]
-        if cell["tie"]:
+        if cell["tie"] or name in used:
             continue
         for pin in layout.pins_of(name, "INPUT"):
             if cell["flop"] and pin in FLOP_PINS and pin != "D":
@@ -508,7 +551,7 @@ def check_gates(layout, cells, failures):
                                            f"on net {net}"))
 
 
-def check_flops(layout, cells, failures):
+def check_flops(layout, cells, failures, used=()):
     for name in sorted(cells):
         if not cells[name]["flop"]:
             continue
@@ -541,23 +584,29 @@ def check_flops(layout, cells, failures):
             if (instance is None and pin.startswith("scan_out")) or \
                     (instance is not None and pin == "SI" and layout.master(instance).startswith(FLOPS)):
                 scans += 1
+            elif name in used:
+                continue
             else:
                 failures.append(("flop", f"{name} QN reaches {layout.describe(instance, pin)}, not a scan input"))
         if scans != 1:
             failures.append(("flop", f"{name} QN reaches {scans} scan inputs, not exactly one"))
 
 
-def check_function(layout, cells, failures):
-    """Spare pins on a net with a function cell or a port, except the flop pins that join the clock and scan."""
+def check_function(layout, cells, failures, used=()):
+    """Spare pins on a net with a function cell or a port, except the flop pins that join the clock and
+    scan, and the pins of the spares that a change used."""
     by_kind = Counter()
     for net, connections in layout.nets.items():
         spare = [(instance, pin) for instance, pin in connections if instance in cells]
         if not spare:
             continue
-        outside = [(instance, pin) for instance, pin in connections if instance not in cells]
+        outside = [(instance, pin) for instance, pin in connections
+                   if instance not in cells or (instance in used and used[instance].get(pin) != "tie")]
         if not outside:
             continue
         for instance, pin in spare:
+            if instance in used:
+                continue
             if cells[instance]["flop"] and pin in ("CLK", "SE", "SI", "QN"):
                 continue
             by_kind[cells[instance]["kind"]] += 1
@@ -694,19 +743,22 @@ def check(arguments):
 
     found, cells = find_spares(layout, mix, groups, failures)
     counts, complete = check_counts(mix, groups, found, failures)
+    used = read_used(arguments.used, failures) if arguments.used else {}
     check_status(layout, cells, failures)
     check_ties(layout, cells, failures)
-    check_gates(layout, cells, failures)
-    check_flops(layout, cells, failures)
-    by_kind = check_function(layout, cells, failures)
+    check_used(layout, cells, used, failures)
+    check_gates(layout, cells, failures, used)
+    check_flops(layout, cells, failures, used)
+    by_kind = check_function(layout, cells, failures, used)
     check_inputs(layout, failures)
 
     # REACH OVER THE STANDARD-CELL AREA
     rows = samples(design, masters, sites)
     if not rows:
         raise CannotCheck("the rows leave no standard-cell area to sample")
+    # After a change the reach is that of the spares left for the next one.
     placed = {name: centre(layout.components[name], masters, design["units"])
-              for name in cells if layout.components[name][2] is not None}
+              for name in cells if layout.components[name][2] is not None and name not in used}
     measured = {}
     if placed:
         measured["all"] = reach(rows, placed.values())
@@ -719,7 +771,9 @@ def check(arguments):
                 measured[kind] = reach(rows, points)
     else:
         failures.append(("reach", "no placed spare cells to measure the reach from"))
-    return failures, mix, groups, limit, counts, complete, by_kind, measured, sum(len(xs) for xs in rows.values())
+    used_kinds = Counter(cells[name]["kind"] for name in used if name in cells)
+    return (failures, mix, groups, limit, counts, complete, by_kind, measured, sum(len(xs) for xs in rows.values()),
+            used_kinds)
 
 
 def main():
@@ -728,9 +782,10 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="connections of a metal-only change, naming the spares it used")
     arguments = parser.parse_args()
     try:
-        failures, mix, groups, limit, counts, complete, by_kind, measured, sampled = check(arguments)
+        failures, mix, groups, limit, counts, complete, by_kind, measured, sampled, used_kinds = check(arguments)
     except (CannotCheck, OSError, ValueError, KeyError) as error:
         print(f"spare_check: cannot check: {error}")
         sys.exit(2)
@@ -749,11 +804,12 @@ def main():
               + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
 
     # SUMMARY
-    print(f"spare_check: {'kind':<8} {'cell':<22} {'expected':>8} {'found':>6} {'kind reach':>10}")
+    print(f"spare_check: {'kind':<8} {'cell':<22} {'expected':>8} {'found':>6} {'used':>5} {'kind reach':>10}")
     for kind, entry in mix.items():
         worst = f"{measured[kind][0]:.2f}" if kind in measured else "-"
         expected = groups * entry["per_group"]
-        print(f"spare_check: {kind:<8} {entry['cell']:<22} {expected:>8} {counts[kind]:>6} {worst:>10}")
+        print(f"spare_check: {kind:<8} {entry['cell']:<22} {expected:>8} {counts[kind]:>6} {used_kinds[kind]:>5} "
+              f"{worst:>10}")
     print(f"spare_check: groups {complete} of {groups} complete")
     if "all" in measured:
         worst, (x, y), mean = measured["all"]
@@ -762,8 +818,9 @@ def main():
     if failures:
         print(f"spare_check: FAIL ({len(failures)} problems)")
         sys.exit(1)
-    print(f"spare_check: PASS {sum(counts.values())} spares in {groups} groups, every rule met, "
-          f"reach {measured['all'][0]:.2f} um of {limit:g} um")
+    left = sum(counts.values()) - sum(used_kinds.values())
+    print(f"spare_check: PASS {sum(counts.values())} spares in {groups} groups, {sum(used_kinds.values())} used "
+          f"and {left} left, every rule met, reach {measured['all'][0]:.2f} um of {limit:g} um")
 
 
 if __name__ == "__main__":
