@@ -107,10 +107,13 @@ METAL_CHECK_VARIABLES = CHECK_DIR=$(METAL_DIR)/checks CHECK_LAYOUT=$(METAL_BACK)
 	CHECK_DEF=$(METAL_BACK)/6_final.def CHECK_NETLIST=$(METAL_HANDOFF)/$(DESIGN).v \
 	CHECK_SPEF=$(METAL_HANDOFF)/$(DESIGN)_CORNER.spef CHECK_VIEW=$(METAL_HANDOFF)/$(DESIGN)_CORNER.lib \
 	CHECK_VIEW_SDC=$(METAL_HANDOFF)/$(DESIGN)_func_CORNER.sdc CHECK_SYNTH=$(SPARE_NETLIST)
-metal_check_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_BACK_VARIABLES) $(METAL_CHECK_VARIABLES)
+metal_check_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_BACK_VARIABLES) $(METAL_CHECK_VARIABLES) \
+	RTL_FILES="$(METAL_RTL_FILES)"
 
-metal-checks: metal-check-plan metal-check-base metal-check-lef metal-compare metal-equiv metal-paths
+# The four-state run after reset also takes the final netlist, which holds the change.
+metal-checks: metal-check-plan metal-check-base metal-check-lef metal-compare metal-equiv metal-paths metal-sources
 	$(metal_check_make) -k checks
+	$(metal_check_make) CHECK_DIR=$(METAL_DIR)/checks/final CHECK_SYNTH=$(METAL_HANDOFF)/$(DESIGN).v check-reset
 
 metal-check-plan:
 	python3 scripts/spare_check.py $(METAL_BACK)/6_final.def $(SPARE_CHECK_OPTIONS) --used metal/change.csv
