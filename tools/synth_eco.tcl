@@ -29,7 +29,8 @@ set_keep_registers
 # The lane units keep their borders, so that every cell is named by its lane for the placement guides.
 set_keep_hierarchy {dither_lane recon_lane fir_phase}
 read_rtl -top kokyu_lin {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/kokyu_lin_func.sdc
+# A grade's run takes its own constraints, as its first synthesis did.
+read_sdc -read_dir /opt/signoff [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/kokyu_lin_func.sdc"}]
 
 # The wrapper's clock gates stay as instantiated, also where an enable is constant.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
