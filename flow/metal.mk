@@ -14,9 +14,6 @@ METAL_BACK := $(METAL_DIR)/back
 METAL_HANDOFF := $(METAL_DIR)/handoff
 METAL_START := $(SPARE_DIR)/back/6_final
 
-METAL_VARIABLES = FLOW_BUILD=$(METAL_DIR)/flow RTL_FILES="$(METAL_RTL_FILES)" SDC_FILES="$(FAST_SDC_FILES)" \
-	GRADE_FILES=$(FAST_SETTINGS) SIGNOFF_CONFIG=$(METAL_CONFIG)
-metal_make = $(FAST_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_VARIABLES)
 
 # PATCHED SOURCES
 $(METAL_DIR)/stamps/sources: FORCE
@@ -32,11 +29,26 @@ $(METAL_DIR)/sources.done: $(METAL_DIR)/stamps/sources $(ECO_DIR)/sources.done
 metal-sources: $(METAL_DIR)/sources.done fast-sources
 
 # SYNTHESIS OF THE CHANGED RTL
-# The changed RTL is synthesized as the grade's was. Its netlist is the reference of the
-# sign-off's equivalence check; the layout keeps release 1.3's cells and takes the change from
-# the spares.
-metal-synth: metal-sources
-	$(metal_make) synth
+# The grade's synthesis is repeated first, to record how it built each operator, and must give
+# the grade's netlist again. The changed RTL is then built like it, so that the sign-off's
+# equivalence check meets the layout's multipliers in the same form. This netlist is the
+# reference of that check; the layout keeps release 1.3's cells and takes the change from the
+# spares.
+metal-synth: $(METAL_DIR)/synth/$(DESIGN).v
+
+$(METAL_DIR)/release_synth/$(DESIGN).v: $(FAST_DIR)/flow/synth/$(DESIGN).v tools/synth_eco.tcl
+	@mkdir -p $(@D)
+	$(FAST_ENVIRONMENT) $(call synthesize_like,$(METAL_DIR)/release_synth,$(FAST_DIR)/flow/synth.files)
+	cmp $@ $(FAST_DIR)/flow/synth/$(DESIGN).v || { echo "the recorded synthesis differs from the grade's netlist"; exit 1; }
+
+$(METAL_DIR)/stamps/synth: $(METAL_DIR)/sources.done FORCE
+	$(call input_stamp,$(METAL_RTL_FILES) tools/synth_eco.tcl $(FAST_SDC_FILES))
+
+$(METAL_DIR)/synth/$(DESIGN).v: $(METAL_DIR)/stamps/synth $(METAL_DIR)/release_synth/$(DESIGN).v
+	@mkdir -p $(@D)
+	@printf '%s\n' $(METAL_RTL_FILES) > $(METAL_DIR)/synth.files
+	$(FAST_ENVIRONMENT) $(call synthesize_like,$(METAL_DIR)/synth,$(METAL_DIR)/synth.files,$(METAL_DIR)/release_synth)
+	@$(call synthesis_summary,$(METAL_DIR)/synth.log)
 
 # CHANGE PLAN
 # The change names each spare pin's connection by query: a new net, the net now on a pin of
@@ -70,7 +82,7 @@ $(METAL_BACK)/6_final.odb: $(METAL_DIR)/stamps/layout $(METAL_DIR)/connections.c
 	@grep -h "^metal: \|violations" $(METAL_BACK)/6_final.log
 endif
 
-metal-compare: $(METAL_BACK)/6_final.odb
+metal-compare:
 	python3 scripts/metal_compare.py $(METAL_START).def $(METAL_BACK)/6_final.def --connections $(METAL_DIR)/connections.csv
 
 # GDS, VIEWS AND HAND-OFF SET
@@ -133,7 +145,7 @@ metal-leakage-%:
 # The equivalence checker finds the new register by the name that the changed RTL's synthesis
 # gives it (metal/registers.csv).
 metal-equiv: $(METAL_HANDOFF)/MANIFEST.txt metal-synth
-	$(call prove_equal,$(METAL_HANDOFF)/$(DESIGN).v,$(METAL_DIR)/flow/synth.files,$(METAL_DIR)/equiv,metal/registers.csv)
+	$(call prove_equal,$(METAL_HANDOFF)/$(DESIGN).v,$(METAL_DIR)/synth.files,$(METAL_DIR)/equiv,metal/registers.csv)
 
 # Setup at SS and hold at FF on every path that the change made or loaded.
 metal-paths: metal-paths-ss metal-paths-ff
