@@ -8,7 +8,7 @@ METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
 
 .PHONY: metal-sources metal-synth metal-function metal-vectors metal-plan metal-layout metal-backend \
-	metal-handoff metal-masks metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-equiv metal-paths
+	metal-handoff metal-masks metal-reference metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-equiv metal-paths
 
 METAL_BACK := $(METAL_DIR)/back
 METAL_HANDOFF := $(METAL_DIR)/handoff
@@ -49,6 +49,21 @@ $(METAL_DIR)/synth/$(DESIGN).v: $(METAL_DIR)/stamps/synth $(METAL_DIR)/release_s
 	@printf '%s\n' $(METAL_RTL_FILES) > $(METAL_DIR)/synth.files
 	$(FAST_ENVIRONMENT) $(call synthesize_like,$(METAL_DIR)/synth,$(METAL_DIR)/synth.files,$(METAL_DIR)/release_synth)
 	@$(call synthesis_summary,$(METAL_DIR)/synth.log)
+
+# EQUIVALENCE REFERENCE
+# The sign-off's equivalence check compares the final netlist with the grade's synthesized
+# netlist, to which the change is applied by the same pin queries as in the layout. A
+# resynthesis of the changed RTL, even like the grade's, built two lanes' cubic multipliers in
+# another form, which the check could not decide; the changed RTL itself is compared by the
+# sign-off's RTL check and proved by the project's own proof.
+metal-reference: $(METAL_DIR)/reference/$(DESIGN).v
+
+$(METAL_DIR)/stamps/reference: FORCE
+	$(call input_stamp,metal/change.csv flow/spare_mix.csv scripts/metal_reference.py $(FAST_DIR)/flow/synth/$(DESIGN).v)
+
+$(METAL_DIR)/reference/$(DESIGN).v: $(METAL_DIR)/stamps/reference
+	@mkdir -p $(@D)
+	python3 scripts/metal_reference.py metal/change.csv $(FAST_DIR)/flow/synth/$(DESIGN).v --mix flow/spare_mix.csv --out $@
 
 # CHANGE PLAN
 # The change names each spare pin's connection by query: a new net, the net now on a pin of
@@ -93,7 +108,7 @@ metal_back_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_BACK
 metal-backend: metal-layout
 	$(metal_back_make) gds picture views
 
-metal-handoff: metal-backend metal-masks
+metal-handoff: metal-backend metal-masks metal-reference
 	HANDOFF_TARGET="make metal-handoff" HANDOFF_LOG_DIR=$(METAL_BACK) $(metal_back_make) handoff
 
 # MASKS THAT DIFFER FROM RELEASE 1.3

@@ -2,7 +2,7 @@ include = "signoff/kokyu_lin_fast.limits.toml"
 design = "metal/design.json"
 
 [files]
-synth = "build/metal/synth/kokyu_lin.v"
+synth = "build/metal/reference/kokyu_lin.v"
 def = "build/metal/back/6_final.def"
 gds = "build/metal/back/6_final.gds"
 
