@@ -439,3 +439,114 @@ and found as the plan gives them. The plan and the layout were then fixed as bel
      - low
      - Corrected and the missing kinds named.
      - Plan, "Mix".
+
+Metal-only change of release 1.4
+--------------------------------
+
+The specification's new "Dither scaling" and the change plan of release 1.4 were reviewed after
+the first layout of the change, by a reviewer who had only the requirements, the specification
+and interface description, the spare plan and the change plan with its connection list. The
+reviewer worked a commit around the decision cycle, ``AUTO_SCALE`` off and on, ``HOLD`` at 0, 1
+and 63, a reset of each clock domain alone, scan shift through the used spare flop, hold at FF
+on the new paths, freed and open inputs, newly loaded spare outputs, the wires across the shared
+band, the guard window's alignment and the gate-level mapping against the rule. The cell counts
+by kind, the nets touched, the group positions and the setup figures were recomputed and found
+as the plan gives them, and the mapping was found exact apart from row M1, which is not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The shift mux's select takes the pending commit from ``pending_q``. If that register is
+       set one cycle after the write, a COMMIT performed at position 23 would hold the select
+       low while the decision does not take the commit, and a guarded decrease would go through.
+     - medium
+     - No fault: the select and the decision read the same ``pending_q`` at the same edge, so
+       both take the commit or neither does. The plan now says so.
+     - Equivalence proof of the final netlist against the changed RTL (``make metal-equiv``);
+       bench commit sweep across the decision cycle.
+   * - M2
+     - The plan claimed every target, but the moving level gives two changes in 16 blocks after
+       its return.
+     - medium
+     - The target is stated for the held levels, as the change asks; the moving level's row and
+       its cause (the second rise of the climb) are in the specification and the plan.
+     - Model hold study.
+   * - M3
+     - A held level keeps the shift that its climb reached, one above the lowest clear shift after
+       a double rise (1400, 1550, -1900 and -2050 LSB), so its dither is half of what the range
+       allows. The specification's cost statement missed it.
+     - medium
+     - Stated as a cost in the specification and the plan. The study adds the rule 1.4+settle,
+       which keeps the lowest clear shift and gives at most one change in 16 blocks on the
+       moving level too, at the price of one more flop and about 12 gates; it is left for a
+       later metal change.
+     - Model hold study (``1.4+settle`` rows).
+   * - M4
+     - No test of the new rule: positions 16 and 17, a COMMIT at 22 to 24, resets of each domain,
+       ``HOLD`` 0, 1 and 63, ``AUTO_SCALE`` off and on, a B change, the first window after reset;
+       golden vectors with ``AUTO_SCALE`` on change.
+     - medium
+     - Bench cases added and golden vectors of the changed model in ``metal/cases``.
+     - Bench tests ``golden_guard``, ``guard_zone`` (positions 16, 17, 0 and last, ``HOLD`` 0,
+       1 and 63, ``AUTO_SCALE`` off and on, the climb, the zone's edges), ``guard_commit`` and
+       ``guard_resets``; all of them fail on release 1.1's RTL. No mutant of the changed logic
+       survived the default draw or draws 2 to 5.
+   * - M5
+     - With the change held to M2 to M4, M3 is its only vertical layer, and about ten wires cross
+       the band's south edge near groups 74 and 75; no overflow or DRC figure was given.
+     - low
+     - The change routes on M2 to M7 like the grade. Its route reports no router violation and
+       the whole-layout DRC check of the router finds none.
+     - Stage log of ``make metal-layout``; sign-off ``drc`` and ``routing`` (run 22).
+   * - M6
+     - The lane wires to the band's OR run 27 to 63 um, beyond the spare plan's reach, and the
+       table's distances do not show it.
+     - low
+     - Each lane's compare ends in a BUFx2 that drives the wire; the plan gives the wire lengths.
+       Slew is within its limit.
+     - Sign-off ``electrical`` (run 22).
+   * - M7
+     - The timing table leaves out the paths whose nets took new loads: the clock gate's enable,
+       the active shift bits, the near flag, the pending commit and the reset tree.
+     - low
+     - Added to ``make metal-paths`` and to the plan's table.
+     - ``make metal-paths`` at SS and FF.
+   * - M8
+     - The reset net is found as the nearest active-low net; a ``clk_apb`` reset net there would
+       release the hold.
+     - low
+     - No fault: the query walks the ``clk_adc`` reset tree from its synchronizer's output, so
+       only its nets qualify. The plan says so.
+     - Equivalence proof; bench reset of ``clk_apb`` alone.
+   * - M9
+     - In the connection list, ``nxt_q[18]``'s ``D`` moves before the AO22 refers to the net on
+       that pin; applied in order on an edited database this would close a loop.
+     - low
+     - No fault: the plan resolves every pin query on release 1.3's DEF before any change.
+     - ``make metal-plan``; sign-off ``structure`` finds no loop.
+   * - M10
+     - The plan's counts of unused spares and touched ``D`` nets are off (1,745 counts the ties;
+       the spare flop's old ``D`` net is its group's tie net).
+     - low
+     - Corrected: 1,607 gates and flops and 138 ties left; eight register ``D`` nets moved.
+     - Plan, "Nets, ties and open outputs".
+   * - M11
+     - The requirements place an ECO's RTL patch in ``eco/``, but the change's patches are in
+       ``metal/`` on release 1.1's sources.
+     - low
+     - Kept: the architecture plan names ``metal/`` for this change, and the grade's sources are
+       release 1.1's, which 1.3 did not change.
+     - \-
+   * - M12
+     - The specification's wording for ``HOLD`` = 1 leaves out the minimum shift and the window,
+       the study's setup is not given, and firmware cannot tell 1.4 from 1.3 by a register.
+     - low
+     - Reworded, the study's setup given, and the integration notes say that the ID stays.
+     - Specification, "Dither scaling"; integration notes, "Release 1.4".

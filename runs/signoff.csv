@@ -47,6 +47,22 @@ kokyu_lin_fast,setup_slack_ns,0.025524
 kokyu_lin_fast,synth_cells,52025
 kokyu_lin_fast,timed_endpoints,35378
 kokyu_lin_fast,wire_length_um,334497
+kokyu_lin_metal,bench_cycles,24491
+kokyu_lin_metal,bench_latency_cycles,13
+kokyu_lin_metal,bench_samples_per_cycle,4
+kokyu_lin_metal,cell_area_um2,8940.79
+kokyu_lin_metal,core_area_um2,20232.4
+kokyu_lin_metal,die_area_um2,20301
+kokyu_lin_metal,excepted_endpoints,276
+kokyu_lin_metal,exceptions,12
+kokyu_lin_metal,hold_slack_ns,0.009075
+kokyu_lin_metal,max_delays_ns,10.8333
+kokyu_lin_metal,period_ns,0.8333
+kokyu_lin_metal,power_mw,66.5937
+kokyu_lin_metal,setup_slack_ns,0.019141
+kokyu_lin_metal,synth_cells,52075
+kokyu_lin_metal,timed_endpoints,35656
+kokyu_lin_metal,wire_length_um,345528
 kokyu_lin_spare,bench_cycles,24491
 kokyu_lin_spare,bench_latency_cycles,13
 kokyu_lin_spare,bench_samples_per_cycle,4
