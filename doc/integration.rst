@@ -245,6 +245,42 @@ and vias on M1 to M7. It is handed over as a full hand-off set built like 1.3's,
 - The change's release note names the function changed, the spares used by group, and its own
   sign-off run.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the dither scaling's decrease rule changed in metal alone (KOKYU-LIN
+release 1.4 change plan). ``make metal-handoff`` builds its hand-off set into
+``build/metal/handoff/``, with the same files as above and ``kokyu_lin_masks.txt``, the list of
+masks that differ from 1.3's.
+
+Firmware
+~~~~~~~~
+
+No register, field or reset value changes, and ``ID`` stays, so firmware cannot tell 1.4 from 1.3
+by a register and needs no change to run on either. Only the meaning of a quiet block for
+``SCALE_HOLD`` changes: with ``AUTO_SCALE`` on, the dither shift now comes down only after
+``HOLD`` set cycles without a sample near the range and without one in the guard zone. Firmware
+that reads the shift in ``STATUS`` sees fewer changes with a level at the range edge, and a shift
+that stays up while the input's residue stays beyond 1024 LSB or below -1536 LSB. The recommended
+``HOLD`` stays 32.
+
+Chip
+~~~~
+
+- Masks. The base layers, M1, V0 and the grid's M8, M9, V7 and V8 are release 1.3's. The macro's
+  M2 to M7 and V1 to V6 are new, twelve masks in all. Placement, cells, pins, the LEF abstract,
+  the pin-order file and the supply pins are 1.3's, so the chip's floorplan and routing do not
+  change.
+- Views. The clock tree is 1.3's, so the insertion table of release 1.3 holds (own clock check of
+  1.4, identical to the figure). The netlist, parasitics and timing models are new: the chip
+  retimes with them. Port timing of the views is within 1.5 ps of flat timing at every corner.
+- Scan. The chains are 1.3's, with the same lengths. The used spare flop (``spare_g075_flop_0``,
+  chain 4, position 642) now captures the guard of the change instead of its tie, so capture
+  patterns made for 1.3 must be made again; shift patterns are unchanged.
+- Power and IR. At the workload one instance takes 66.6 mW, as release 1.3, 29.4 mW of it in
+  the SRAMs, and leakage at SS is 1.157 mW. The macro's own drop is 0.97% on VDD and 1.14% on
+  VSS, as for release 1.3, so the chip's share stays 1.03% on VDD and 0.86% on VSS.
+
 What rests on estimates
 -----------------------
 

@@ -70,13 +70,13 @@ change.
 
 Cells of each rule by spare kind, and the spares within reach:
 
-=========  =====  ===  =====  ====  ===================  ===  ====  ===  =====
-Rule       flop   inv  nand2  nor2  and2, ao21, oa21     ao22 buf   all  groups
-=========  =====  ===  =====  ====  ===================  ===  ====  ===  =====
-settle     1      4    1      1     5                    3    0     15   2
-lock       3      4    2      3     9                    5    0     26   4
-guard      1      4    6      10    17                   7    4     49   7
-=========  =====  ===  =====  ====  ===================  ===  ====  ===  =====
+======  ====  ===  =====  ====  ================  ====  ===  ===  ======
+Rule    flop  inv  nand2  nor2  and2, ao21, oa21  ao22  buf  all  groups
+======  ====  ===  =====  ====  ================  ====  ===  ===  ======
+settle  1     4    1      1     5                 3     0    15   2
+lock    3     4    2      3     9                 5     0    26   4
+guard   1     4    6      10    17                7     4    49   7
+======  ====  ===  =====  ====  ================  ====  ===  ===  ======
 
 The settle and lock counts are from their gate sketches and were not laid out. The sequencer's
 count and shift registers lie within 8 um of each other, and the four groups 75, 63, 87 and 74

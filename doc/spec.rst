@@ -413,15 +413,15 @@ the right coefficients, ``CAL_EN`` 0 and minimum shift 0, for levels of 1300, 14
 and -2050 LSB at the range edge, the busy input, and a level of 1400 LSB that moves to 0 and
 back. At ``HOLD`` = 32, after the first 16 blocks:
 
-=========================================  ================  ================
-Figure                                     Releases 1.1-1.3  Release 1.4
-=========================================  ================  ================
-Shift changes per 16 blocks, mean, held    0.95 to 0.97      0
-Shift changes in any 16 blocks, most, held 3                 0
-Blocks near the range per 1,000, held      29.3 to 30.3      0
-Shift changes in any 16 blocks, moving     3                 2
-Blocks near the range per 1,000, moving    19.5              2.0
-=========================================  ================  ================
+==========================================  ================  ===========
+Figure                                      Releases 1.1-1.3  Release 1.4
+==========================================  ================  ===========
+Shift changes per 16 blocks, mean, held     0.95 to 0.97      0
+Shift changes in any 16 blocks, most, held  3                 0
+Blocks near the range per 1,000, held       29.3 to 30.3      0
+Shift changes in any 16 blocks, moving      3                 2
+Blocks near the range per 1,000, moving     19.5              2.0
+==========================================  ================  ===========
 
 The moving level's two changes are the climb after its return, one of them the second rise
 above. We recommend ``HOLD`` = 32. The guard zone has two costs. A held level keeps the shift

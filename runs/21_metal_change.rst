@@ -69,8 +69,7 @@ Layout                                  Nets        Router      Layers of    Mas
 ======================================  ==========  ==========  ===========  ==============
 a. M2 to M7                             90          0           not kept     12
 b. M2 to M4                             90          0           M1 to M4     12
-c. M2 to M7, every touched net          90          0           M1 to M7     12
-   routed anew (released)
+c. M2 to M7, all anew (released)        90          0           M1 to M7     12
 ======================================  ==========  ==========  ===========  ==============
 
 Layout a was meant to keep the wires of the 27 nets that only gained a load and add branches,

@@ -22,23 +22,22 @@ metal-compare`` tried to rebuild the layout in the fault's copy of the project; 
 runs on the files as they stand. The goals on the bench's figures had no figure in a run without
 the bench.
 
-===============================  ======================  ======================
-Figure                           Release 1.3 (run 19)    Release 1.4 (run 22)
-===============================  ======================  ======================
-Setup slack, ``func``, SS        +19.2 ps                +19.1 ps
-Hold slack, FF and SS            +9.1 ps, +27.4 ps       +9.1 ps, +27.4 ps
-Setup slack, ``shift``, SS       +4.58 ns                +4.58 ns
-Clock latency and skew, SS       213.3 ps, 16.5 ps       213.3 ps, 16.5 ps
-Static IR drop, VDD and VSS      0.97%, 1.14%            0.97%, 1.14%
-Power, workload, TT              66.6 mW                 66.6 mW
-Cells added, removed, resized,   \-                      0, 0, 0, 0
-moved
-Nets rerouted                    \-                      90 (goal 90)
-Frozen layers M8, M9, V7, V8     \-                      0 changes
-Coverage, lines and branches     100%, 100%              100%, 100%
-Mutants, all and control         28/30, 18/20            28/30, 18/20
-Wire length                      345.0 mm                345.5 mm
-===============================  ======================  ======================
+=================================  ====================  ====================
+Figure                             Release 1.3 (run 19)  Release 1.4 (run 22)
+=================================  ====================  ====================
+Setup slack, ``func``, SS          +19.2 ps              +19.1 ps
+Hold slack, FF and SS              +9.1 ps, +27.4 ps     +9.1 ps, +27.4 ps
+Setup slack, ``shift``, SS         +4.58 ns              +4.58 ns
+Clock latency and skew, SS         213.3 ps, 16.5 ps     213.3 ps, 16.5 ps
+Static IR drop, VDD and VSS        0.97%, 1.14%          0.97%, 1.14%
+Power, workload, TT                66.6 mW               66.6 mW
+Cells added/removed/resized/moved  \-                    0, 0, 0, 0
+Nets rerouted                      \-                    90 (goal 90)
+Frozen layers M8, M9, V7, V8       \-                    0 changes
+Coverage, lines and branches       100%, 100%            100%, 100%
+Mutants, all and control           28/30, 18/20          28/30, 18/20
+Wire length                        345.0 mm              345.5 mm
+=================================  ====================  ====================
 
 The project's own checks passed on the same layout (``make metal-checks``): clock insertion and
 skew at three corners, SLVT 9.7% of 60,628 cells, outline, pins, views within 1.5 ps of flat
