@@ -108,7 +108,7 @@ metal_back_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_BACK
 metal-backend: metal-layout
 	$(metal_back_make) gds picture views
 
-metal-handoff: metal-backend metal-masks metal-reference
+metal-handoff: metal-backend metal-masks metal-reference metal-sources
 	HANDOFF_TARGET="make metal-handoff" HANDOFF_LOG_DIR=$(METAL_BACK) $(metal_back_make) handoff
 
 # MASKS THAT DIFFER FROM RELEASE 1.3
@@ -182,5 +182,5 @@ SIGNOFF_METAL_OPTIONS ?=
 metal-function: metal-sources
 	signoff run $(METAL_CONFIG) --only $(SIGNOFF_FUNCTION)
 
-metal-signoff: metal-handoff eco-handoff
+metal-signoff: metal-handoff eco-handoff metal-sources
 	signoff run $(METAL_CONFIG) $(SIGNOFF_METAL_OPTIONS); status=$$?; $(MAKE) -k metal-checks || status=1; exit $$status
