@@ -28,16 +28,24 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 18   spares, sign-off PASS     1.3 spares  +24.7   0     +9.4      0         0                20,301    ``18_spare_cells.rst``
 19   whole sign-off, PASS      1.3 spares  +19.2   0     +9.1      0         0                20,301    ``19_spare_signoff.rst``
 20   release run, 1.0 to 1.3   1.3 spares  +19.2   0     +9.1      0         0, three draws   20,301    ``20_release_1_3.rst``
+21   metal-only change, 1.4    1.4 metal   +19.2   0     +9.1      0         0, router        20,301    ``21_metal_change.rst``
+22   whole sign-off, PASS      1.4 metal   +19.1   0     +9.1      0         0                20,301    ``22_metal_signoff.rst``
+23   release run, 1.0 to 1.4   1.4 metal   +19.1   0     +9.1      0         0                20,301    ``23_release_1_4.rst``
+24   release sign-off of 1.4   1.4 metal   +19.1   0     +9.1      0         0, six draws     20,301    ``23_release_1_4.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
 route (seven by one track, one by two) and under the full capacity; detailed routing left no
-violation. Run 16's figures are the 4.8 GS/s grade's, and run 20's are release 1.3's; the older
-releases gave their earlier figures again in both.
+violation. Run 16's figures are the 4.8 GS/s grade's, run 20's are release 1.3's and runs 23 and
+24's release 1.4's; the older releases gave their earlier figures again in each. Run 23 failed
+release 1.4's sign-off for want of its sources and record, and run 24 repeated that sign-off
+alone on run 23's build. Run 21's figures
+are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
-(``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``) and run 19 for release
-1.3 with spare cells (``kokyu_lin_spare``). ``kokyu_lin.png`` is run 10's routed layout from
-``make picture``, ``kokyu_lin_eco.png`` run 12's, ``kokyu_lin_fast.png`` run 15's and
-``kokyu_lin_spare.png`` run 19's, each scaled to 360 pixels wide.
+(``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``), run 19 for release
+1.3 with spare cells (``kokyu_lin_spare``) and run 22 for release 1.4 (``kokyu_lin_metal``).
+``kokyu_lin.png`` is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run
+12's, ``kokyu_lin_fast.png`` run 15's, ``kokyu_lin_spare.png`` run 19's and
+``kokyu_lin_metal.png`` run 22's, each scaled to 360 pixels wide.
