@@ -116,3 +116,4 @@ include flow/eco_change.mk
 include flow/fast.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/low.mk

@@ -162,10 +162,19 @@ set reach [expr {30 * $dbu}]
 foreach entry $sram_buffers {
   lassign $entry iterm name buffer
   set input [$buffer findITerm A]
+  set tree [$block findNet $name]
+
+  # An SRAM behind a clock gate is moved by the gate's clock input, over the whole clk_adc tree,
+  # since the gate's own net holds nothing but the SRAM.
+  set gate [net_driver [$input getNet]]
+  if {$gate ne "" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    set input [[$gate getInst] findITerm CLK]
+    set tree [[$block findBTerm clk_adc] getNet]
+  }
   set delay [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] - [get_property [sta::find_pin [$input getName]] arrival_max_rise]}]
   set feed [$input getNet]
   set error inf
-  foreach candidate [tree_nets [$block findNet $name]] {
+  foreach candidate [tree_nets $tree] {
     set net [lindex $candidate 0]
     set driver [net_driver $net]
     if {$driver eq "" || [$driver getInst] eq $buffer || [gap_to $driver [$iterm getBBox]] > $reach} continue
