@@ -8,7 +8,7 @@ METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
 
 .PHONY: metal-sources metal-synth metal-function metal-vectors metal-plan metal-layout metal-backend \
-	metal-handoff metal-masks metal-reference metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-equiv metal-paths
+	metal-handoff metal-masks metal-reference metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-check-table metal-equiv metal-paths
 
 METAL_BACK := $(METAL_DIR)/back
 METAL_HANDOFF := $(METAL_DIR)/handoff
@@ -74,9 +74,17 @@ metal-plan: $(METAL_DIR)/connections.csv
 $(METAL_DIR)/stamps/plan: FORCE
 	$(call input_stamp,metal/change.csv flow/spare_mix.csv scripts/metal_plan.py $(METAL_START).def)
 
-$(METAL_DIR)/connections.csv: $(METAL_DIR)/stamps/plan
+$(METAL_DIR)/connections.csv $(METAL_DIR)/metal_spares.rst &: $(METAL_DIR)/stamps/plan
 	python3 scripts/metal_plan.py metal/change.csv $(METAL_START).def --mix flow/spare_mix.csv \
-	  --connections $@ --report $(METAL_DIR)/spares_used.csv --table doc/metal_spares.rst
+	  --connections $(METAL_DIR)/connections.csv --report $(METAL_DIR)/spares_used.csv --table $(METAL_DIR)/metal_spares.rst
+
+# The change plan includes the table of spares used, which is committed. A build writes its own
+# copy under build/, and this check holds the committed one to it.
+metal-check-table: $(METAL_DIR)/metal_spares.rst
+	@cmp -s $(METAL_DIR)/metal_spares.rst doc/metal_spares.rst \
+	  || { diff $(METAL_DIR)/metal_spares.rst doc/metal_spares.rst | head -20; echo "doc/metal_spares.rst differs from the built table $(METAL_DIR)/metal_spares.rst"; exit 1; }
+	@echo "doc/metal_spares.rst equals the built table"
+
 
 # METAL-ONLY LAYOUT
 # Release 1.3's routed database with the spares joined and the touched nets routed. Every other
@@ -138,7 +146,7 @@ metal_check_make = $(SPARE_ENVIRONMENT) $(MAKE) --no-print-directory $(METAL_BAC
 	RTL_FILES="$(METAL_RTL_FILES)"
 
 # The four-state run after reset also takes the final netlist, which holds the change.
-metal-checks: metal-check-plan metal-check-base metal-check-lef metal-compare metal-equiv metal-paths metal-sources
+metal-checks: metal-check-plan metal-check-base metal-check-lef metal-check-table metal-compare metal-equiv metal-paths metal-sources
 	$(metal_check_make) -k checks
 	$(metal_check_make) CHECK_DIR=$(METAL_DIR)/checks/final CHECK_SYNTH=$(METAL_HANDOFF)/$(DESIGN).v check-reset
 
