@@ -473,6 +473,13 @@ Otherwise the SRAM is read once, and its data are registered in the cycle after 
 SRAM's behaviour is that of the macro's pins: a write overwrites the word, and the read output
 is unknown in any cycle after one without a read.
 
+From release 1.5 on, each SRAM is clocked only on the edges where its chip enable is high,
+through a clock gate opened by the registered enable, so an idle macro sees no edge. Its output
+then holds the last word read until the next access, and the read-back register still takes it
+only in the cycle after the read edge. The address and write-data registers beside the SRAM load
+only for an access, and the lane's capture address register only while the capture writes,
+because the macro ignores them in other cycles. None of this is seen at the ports or registers.
+
 Resets
 ------
 
@@ -542,16 +549,43 @@ Clocking
 
 ``clk_adc`` enters at mid-height of the west edge, in the gap between the west SRAMs, and is
 taken to the centre of the lane columns before it branches. Insertion delay must stay at or
-below 350 ps and skew at or below 80 ps at every corner, and the registers on port paths stay
-close to the mean arrival. Clock buffers and gates are LVT or SLVT, because an RVT tree would
-take about 365 ps at the slow corner. The SRAM clock pins hang on the register tree.
+below 350 ps and skew at or below 80 ps at every corner, counted over every sink (the SRAM clock
+pins behind their gates included), and the registers on port paths stay close to the mean
+arrival. Clock buffers and gates are LVT or SLVT, because an RVT tree would take about 365 ps at
+the slow corner. The SRAM clock pins hang on the register tree, from release 1.5 on through their
+gates.
 ``clk_apb`` has a small tree in the west strip. The two clocks are timed together only through
 bounded crossings.
 
 Clock gates are the kit's ICG behind a wrapper, with the test enable on ``scan_en``. In the
 ``shift`` mode both clocks run at 10 ns and nine scan chains (eight on ``clk_adc``, one on
 ``clk_apb``) shift through ``scan_in`` and ``scan_out``. The kit's scan flop has only an
-inverted output, so the chains invert.
+inverted output, so the chains invert. With ``scan_en`` high every gate is open, so state after
+a scan shift is arbitrary: a ``clk_adc`` reset follows every return to ``func`` before the
+function is used again.
+
+Release 1.5 adds clock gates to save power at the same function. Each has a registered or
+reset-only enable, and every gated register reaches its reset value because the enable includes
+the domain's reset.
+
+=========================================  ==================================  ===================
+Registers                                  Loaded on                           Gates
+=========================================  ==================================  ===================
+SRAM macro clock pin, per lane             registered chip enable              1 a lane
+SRAM address and write data, per lane      capture write or read request       1 a lane (shared)
+Capture address in the lane                capture write                       1 a lane (shared)
+Linear terms, near flag, sign (3 to 6)     one entry in four, by pointer       4 a lane
+Dither alignment codes                     one entry in eleven, by pointer     11 a lane
+Dither delay, shift and enable copy        set pulse                           1 a lane
+Dead-band thresholds                       cycle after the set, after reset    1
+=========================================  ==================================  ===================
+
+The four delay stages of the linear terms, near flag and sign form a ring of four entries with a
+one-hot pointer; the entry that the next edge loads is the one read into stage 7, so it was
+loaded four edges earlier. The dither alignment line forms a ring of eleven entries, each loaded
+with the sent code once in eleven cycles; with ``w`` the entry that the next edge loads, the
+code sent ``i - 1`` cycles before the current one is in entry ``(w + 12 - i) mod 11``, for ``i``
+from 2 to 12. The spare flops stay on the ungated clk_adc tree.
 
 Speed grades
 ------------

@@ -99,3 +99,68 @@ report_tns -min -digits 1
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports.limits.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports.hold.rpt
+
+# LEAKAGE RECOVERY
+# A layout's settings may give setup slack back for leakage once the routes stand. Each logic
+# cell off the clock network, from the most slack down, takes its next higher threshold twin
+# (SLVT to LVT, LVT to RVT) and keeps it only while every path through it keeps the margin. The
+# twins differ in their implant layers alone, so no wire changes.
+if {[info exists leakage_recovery_margin]} {
+  proc twin_master {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} { return "" }
+    set twin [expr {$vt eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+    foreach pattern $::layout_dont_use {
+      if {[string match $pattern $twin]} { return "" }
+    }
+    if {[get_lib_cells -quiet $twin] eq ""} { return "" }
+    return $twin
+  }
+  proc cell_slack {inst} {
+    set worst inf
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+      if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+    if {$cell eq "" || [get_property $cell is_sequential]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock || [twin_master [[$inst getMaster] getName]] eq ""} continue
+    set slack [cell_slack $inst]
+    if {$slack > $leakage_recovery_margin} { lappend candidates [list $inst $slack] }
+  }
+  set swaps [dict create SL 0 L 0]
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set inst [lindex $entry 0]
+    while {1} {
+      set master [[$inst getMaster] getName]
+      set twin [twin_master $master]
+      if {$twin eq ""} break
+      replace_cell [get_cells [$inst getName]] [get_lib_cells $twin]
+      if {[cell_slack $inst] < $leakage_recovery_margin} {
+        replace_cell [get_cells [$inst getName]] [get_lib_cells $master]
+        break
+      }
+      dict incr swaps [expr {[string match *_SL $master] ? "SL" : "L"}]
+    }
+  }
+  puts "leakage recovery: [llength $candidates] cells over $leakage_recovery_margin ps of slack, [dict get $swaps SL] SLVT to LVT, [dict get $swaps L] LVT to RVT"
+  write_db $output
+  write_def $reports.def
+  puts "ECO AFTER LEAKAGE RECOVERY"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports.limits.rpt
+  report_checks -path_delay max -group_path_count 20 -format end > $reports.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $reports.hold.rpt
+}

@@ -23,7 +23,7 @@ LOW_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(LOW_SETTI
 low_make = $(LOW_ENVIRONMENT) $(MAKE) --no-print-directory $(LOW_VARIABLES)
 
 .PHONY: low-sources low-synth low-place low-ci-flow low-backend low-handoff low-checks low-check-plan \
-	low-check-lef low-equiv low-function low-signoff
+	low-check-lef low-equiv low-power low-function low-signoff
 
 # PATCHED SOURCES
 $(LOW_DIR)/stamps/sources: FORCE
@@ -87,6 +87,14 @@ low-leakage-%:
 
 low-equiv: $(LOW_HANDOFF)/MANIFEST.txt
 	$(call prove_equal,$(LOW_HANDOFF)/$(DESIGN).v,$(LOW_FLOW)/synth.files,$(LOW_DIR)/equiv)
+
+# POWER FIGURES OF RELEASE 1.5
+# The same figures as release 1.4's, with its sign-off run as the before column.
+LOW_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_low
+
+low-power: low-sources
+	$(low_make) $(LOW_CHECK_VARIABLES) CHECK_SIGNOFF=$(LOW_SIGNOFF_DIR) CHECK_SIGNOFF_BEFORE=$(METAL_SIGNOFF_DIR) \
+	  CHECK_BENCH_DIR=$(LOW_SOURCES)/tb power-figures
 
 # SIGN-OFF OF RELEASE 1.5
 SIGNOFF_LOW_OPTIONS ?=

@@ -8,7 +8,7 @@ METAL_RTL_FILES = $(addprefix $(METAL_SOURCES)/,$(RTL_FILES))
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
 
 .PHONY: metal-sources metal-synth metal-function metal-vectors metal-plan metal-layout metal-backend \
-	metal-handoff metal-masks metal-reference metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-check-table metal-equiv metal-paths
+	metal-handoff metal-masks metal-reference metal-signoff metal-compare metal-checks metal-check-plan metal-check-base metal-check-lef metal-check-table metal-equiv metal-paths metal-power
 
 METAL_BACK := $(METAL_DIR)/back
 METAL_HANDOFF := $(METAL_DIR)/handoff
@@ -177,6 +177,13 @@ metal-paths-%: $(METAL_HANDOFF)/MANIFEST.txt
 	@mkdir -p $(METAL_DIR)/checks/paths
 	@$(SPARE_ENVIRONMENT) $(call check_timing,scripts/metal_paths.tcl,$(METAL_DIR)/checks/paths/$*.log,CHECK_CORNER=$* \
 	  CHECK_LAYOUT=$(METAL_BACK)/6_final.odb CHECK_SPEF=$(METAL_HANDOFF)/$(DESIGN)_$*.spef)
+
+# POWER FIGURES OF RELEASE 1.4
+# Power by class, unit and register group from a sign-off run, leakage at SS and capture power.
+METAL_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_metal
+
+metal-power: metal-sources
+	$(metal_check_make) CHECK_SIGNOFF=$(METAL_SIGNOFF_DIR) CHECK_BENCH_DIR=$(METAL_SOURCES)/tb power-figures
 
 # GOLDEN VECTORS OF THE CHANGED MODEL
 # The locked cases whose expected outputs change with the new rule get twins here, and the

@@ -6,11 +6,14 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
-# A layout's settings may ask for routability-driven placement, which spreads the cells where
-# the estimated routes crowd.
-set place_options {}
-if {[info exists place_routability] && $place_routability} { lappend place_options -routability_driven }
-global_placement -timing_driven {*}$place_options -density $place_density
+# A layout's settings may pad the cells of some units by whole sites on each side, to spread a
+# unit that crowds the routes around it.
+if {[info exists place_padding]} {
+  foreach {pattern sites} $place_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+  }
+}
+global_placement -timing_driven -density $place_density
 write_db $build_dir/3_1_global.odb
 write_def $build_dir/3_1_global.def
 
@@ -21,7 +24,7 @@ if {[info exists spare_script]} { source $spare_script }
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
-global_placement -timing_driven {*}$place_options -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density
 write_db $build_dir/3_2_scan.odb
 write_def $build_dir/3_2_scan.def
 

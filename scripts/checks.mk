@@ -12,7 +12,8 @@ CHECK_VIEW ?= build/handoff/$(DESIGN)_CORNER.lib
 CHECK_VIEW_SDC ?= build/handoff/$(DESIGN)_func_CORNER.sdc
 CHECK_SYNTH ?= $(FLOW_BUILD)/synth/$(DESIGN).v
 
-.PHONY: checks check-clock check-vt check-outline check-pins check-views check-scan check-reset
+.PHONY: checks check-clock check-vt check-outline check-pins check-views check-scan check-reset power-figures \
+	power-capture
 
 checks: check-clock check-vt check-outline check-pins check-views check-scan check-reset
 
@@ -78,3 +79,41 @@ leakage-%:
 	@mkdir -p $(CHECK_DIR)/power
 	@$(call check_timing,scripts/leakage.tcl,$(CHECK_DIR)/power/leakage_$*.log,CHECK_CORNER=$* \
 	  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(subst CORNER,$*,$(CHECK_SPEF)))
+
+# POWER FIGURES
+# Figures for the release records, not checks against a limit: the sign-off run's power by
+# class, unit and register group, the leakage at SS, and the power over the write cycles of one
+# capture from a simulation of the final netlist. The simulation and its dump go to POWER_WORK.
+# CHECK_SIGNOFF_BEFORE names an earlier release's sign-off run for before-and-after tables.
+CHECK_SIGNOFF ?= build/signoff/$(DESIGN)
+CHECK_SIGNOFF_BEFORE ?=
+CHECK_BENCH_DIR ?= tb
+CHECK_FUNC_SDC ?= $(or $(CONSTRAINTS_DIR),constraints)/$(DESIGN)_func.sdc
+POWER_WORK ?= $(CHECK_DIR)/power/capture
+
+power-figures: power-capture leakage-ss
+	@python3 scripts/power_groups.py $(CHECK_SIGNOFF) $(if $(CHECK_SIGNOFF_BEFORE),--compare $(CHECK_SIGNOFF_BEFORE)) \
+	  > $(CHECK_DIR)/power/groups.rst \
+	  || { cat $(CHECK_DIR)/power/groups.rst; exit 1; }
+	@{ echo "Sign-off run $(CHECK_SIGNOFF)$(if $(CHECK_SIGNOFF_BEFORE), against $(CHECK_SIGNOFF_BEFORE)), layout $(CHECK_LAYOUT), netlist $(CHECK_NETLIST)"; echo; \
+	  cat $(CHECK_DIR)/power/groups.rst; \
+	  grep -h "^leakage ss: " $(CHECK_DIR)/power/leakage_ss.log && \
+	  grep -h "^capture_power tt: " $(POWER_WORK)/power.log; } > $(CHECK_DIR)/power/figures.txt \
+	  || { rm -f $(CHECK_DIR)/power/figures.txt; echo "power-figures: a figure is missing"; exit 1; }
+	@echo "power figures in $(CHECK_DIR)/power/figures.txt"
+
+# The bench runs its capture test on the final netlist until the first capture has written its
+# last word. The clock period is the functional constraints' own.
+power-capture:
+	@mkdir -p $(POWER_WORK) $(CHECK_DIR)/power
+	@rm -f $(CHECK_DIR)/power/figures.txt $(POWER_WORK)/window.vcd $(POWER_WORK)/window.txt
+	@python3 scripts/cell_models.py $(POWER_WORK)/cells.v $(CHECK_NETLIST)
+	@printf '%s\n' $(POWER_WORK)/cells.v sim/fakeram_256x64.sv $(CHECK_NETLIST) +incdir+$(CHECK_BENCH_DIR) \
+	  $(CHECK_BENCH_DIR)/kokyu_tb_pkg.sv $(CHECK_BENCH_DIR)/kokyu_lin_tb.sv scripts/capture_window.sv > $(POWER_WORK)/files.f
+	@period=$$(awk '$$1 == "set" && $$2 == "adc_period" { print $$3 / 1000 }' $(CHECK_FUNC_SDC)); \
+	  test -n "$$period" || { echo "power-capture: no clk_adc period in $(CHECK_FUNC_SDC)"; exit 1; }; \
+	  $(call check_simulation,capture_window_tb,$(POWER_WORK)/files.f,$(POWER_WORK)/simulation.log,+test=capture \
+	    +period_ns=$$period +vcd=$(POWER_WORK)/window.vcd +window=$(POWER_WORK)/window.txt)
+	@$(call check_timing,scripts/capture_power.tcl,$(POWER_WORK)/power.log,CHECK_CORNER=tt \
+	  CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_SPEF=$(subst CORNER,tt,$(CHECK_SPEF)) \
+	  CHECK_VCD=$(POWER_WORK)/window.vcd CHECK_WINDOW=$(POWER_WORK)/window.txt)
