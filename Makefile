@@ -93,16 +93,17 @@ ci: function eco-function ci-flow fast-function fast-ci-flow spare-ci-flow metal
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
-# the ECO of release 1.1 on its database, then the 4.8 GS/s grade, its layout with spare cells and
-# the metal-only change on that layout.
+# the ECO of release 1.1 on its database, then the 4.8 GS/s grade, its layout with spare cells,
+# the metal-only change on that layout and the grade laid out again at lower power.
 SIGNOFF_OPTIONS ?=
 
-signoff: backend handoff eco-handoff fast-handoff spare-handoff metal-handoff
+signoff: backend handoff eco-handoff fast-handoff spare-handoff metal-handoff low-handoff low-sources
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_OPTIONS) || status=1; $(MAKE) -k fast-checks || status=1; \
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_SPARE_OPTIONS) || status=1; $(MAKE) -k spare-checks || status=1; \
 	signoff run $(METAL_CONFIG) $(SIGNOFF_METAL_OPTIONS) || status=1; $(MAKE) -k metal-checks || status=1; \
+	signoff run $(LOW_CONFIG) $(SIGNOFF_LOW_OPTIONS) || status=1; $(MAKE) -k low-checks || status=1; \
 	exit $$status
 
 clean-flow:

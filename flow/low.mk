@@ -23,7 +23,7 @@ LOW_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(LOW_SETTI
 low_make = $(LOW_ENVIRONMENT) $(MAKE) --no-print-directory $(LOW_VARIABLES)
 
 .PHONY: low-sources low-synth low-place low-ci-flow low-backend low-handoff low-checks low-check-plan \
-	low-check-lef low-equiv low-power low-function low-signoff
+	low-check-lef low-check-power low-equiv low-power low-function low-signoff
 
 # PATCHED SOURCES
 $(LOW_DIR)/stamps/sources: FORCE
@@ -70,7 +70,7 @@ LOW_CHECK_VARIABLES = CHECK_DIR=$(LOW_DIR)/checks CHECK_LAYOUT=$(LOW_BACK)/6_fin
 	CHECK_SPEF=$(LOW_HANDOFF)/$(DESIGN)_CORNER.spef CHECK_VIEW=$(LOW_HANDOFF)/$(DESIGN)_CORNER.lib \
 	CHECK_VIEW_SDC=$(LOW_HANDOFF)/$(DESIGN)_func_CORNER.sdc CHECK_SYNTH=$(LOW_NETLIST)
 
-low-checks: low-check-plan low-check-lef low-equiv low-sources
+low-checks: low-check-plan low-check-lef low-check-power low-equiv low-sources
 	$(low_make) -k $(LOW_CHECK_VARIABLES) checks check-floorplan
 
 low-check-plan:
@@ -95,6 +95,21 @@ LOW_SIGNOFF_DIR ?= build/signoff/$(DESIGN)_low
 low-power: low-sources
 	$(low_make) $(LOW_CHECK_VARIABLES) CHECK_SIGNOFF=$(LOW_SIGNOFF_DIR) CHECK_SIGNOFF_BEFORE=$(METAL_SIGNOFF_DIR) \
 	  CHECK_BENCH_DIR=$(LOW_SOURCES)/tb power-figures
+
+# POWER BOUNDS
+# Leakage at SS may not rise above release 1.4's 1.157 mW, and power over the write cycles of
+# one capture not by more than 2% over release 1.4's. The same runs give both layouts' figures.
+# Leakage is read from the DEF, so that a planted fault in it is seen.
+LOW_LEAKAGE_MAX := 1.157
+LOW_CAPTURE_RISE_MAX := 2.0
+
+low-check-power: low-sources metal-sources
+	$(low_make) $(LOW_CHECK_VARIABLES) CHECK_LAYOUT=$(LOW_BACK)/6_final.def CHECK_BENCH_DIR=$(LOW_SOURCES)/tb \
+	  leakage-ss power-capture
+	$(metal_check_make) CHECK_BENCH_DIR=$(METAL_SOURCES)/tb power-capture
+	python3 scripts/power_limits.py --leakage $(LOW_DIR)/checks/power/leakage_ss.log --leakage-max $(LOW_LEAKAGE_MAX) \
+	  --capture $(LOW_DIR)/checks/power/capture/power.log --capture-before $(METAL_DIR)/checks/power/capture/power.log \
+	  --rise-max $(LOW_CAPTURE_RISE_MAX)
 
 # SIGN-OFF OF RELEASE 1.5
 SIGNOFF_LOW_OPTIONS ?=

@@ -9,6 +9,7 @@ set place_padding {*.u_dither.* 2}
 
 # LEAKAGE RECOVERY
 # After the routed ECO, logic cells with more than this setup slack (ps) take a higher
-# threshold where every path through them keeps it. On release 1.5's first layouts this took
-# SS leakage from 1.14 to 1.03 mW and worst slack from 15.4 to 14.5 ps.
-set leakage_recovery_margin 20
+# threshold where every path through them keeps it. At 20 ps SS leakage fell from 1.14 to
+# 1.04 mW, but the sign-off's slack came out at +2.6 ps on the reset-to-readback path, 12.6 ps
+# below the flow's, so the margin keeps that gap and more.
+set leakage_recovery_margin 35

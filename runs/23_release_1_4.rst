@@ -58,6 +58,12 @@ The first twelve hex digits of each file's SHA-256 are given.
 Release 1.4 against release 1.3
 -------------------------------
 
+The clock latency and skew rows differ in what they count. The first is the sign-off's clocks
+figures (``clock_latency_ns``, the mean arrival, and ``clock_skew_ns``, its spread over the
+registers). The second is the project's clock check (``make spare-check-clock``, ``make
+metal-check-clock``): the latest arrival of the rising edge at every register and SRAM clock pin,
+and their spread, which the README gives.
+
 Both columns are from runs 23 and 24, except the model's hold figures, which come from the model's
 hold study at ``HOLD`` = 32 after the first 16 blocks, and the leakage, from ``make
 spare-leakage-ss`` and ``make metal-leakage-ss`` on the same layouts.
@@ -69,6 +75,8 @@ Setup slack, SS                     +19.2 ps           +19.1 ps
 Hold slack, FF and SS               +9.1 ps, +27.4 ps  +9.1 ps, +27.4 ps
 Setup slack, ``shift``, SS          +4.58 ns           +4.58 ns
 Clock latency and skew, SS          213.3 ps, 16.5 ps  213.3 ps, 16.5 ps
+Clock insertion and skew, all sinks 222.4 to 240.8 ps, 222.4 to 240.8 ps,
+                                    18.4 ps            18.4 ps
 Cells added/removed/resized/moved   \-                 0, 0, 0, 0
 Nets rerouted                       \-                 90
 Spares used by kind                 none               49 (below)

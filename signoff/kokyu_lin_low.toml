@@ -103,3 +103,11 @@ build = "python3 tests/faults/vt_swap.py build/low/back/6_final.def"
 command = "make low-check-vt"
 says = "vt_share: FAIL SLVT"
 needs = ["build/low/back/6_final.def"]
+
+# every second RVT logic cell renamed to its SLVT twin, against the bound on leakage at SS
+[[fault]]
+name = "vt_leakage"
+build = "python3 tests/faults/vt_swap.py build/low/back/6_final.def"
+command = "make low-check-power"
+says = "power_limits: FAIL leakage"
+needs = ["build/low/back/6_final.def", "build/low/handoff/kokyu_lin.v", "build/low/handoff/kokyu_lin_ss.spef", "build/low/handoff/kokyu_lin_tt.spef", "build/low/back/6_final.odb", "build/metal/back/6_final.odb", "build/metal/handoff/kokyu_lin.v", "build/metal/handoff/kokyu_lin_tt.spef"]
