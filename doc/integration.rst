@@ -281,6 +281,52 @@ Chip
   the SRAMs, and leakage at SS is 1.157 mW. The macro's own drop is 0.97% on VDD and 1.14% on
   VSS, as for release 1.3, so the chip's share stays 1.03% on VDD and 0.86% on VSS.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 4.8 GS/s grade laid out again at lower power with release 1.4's function
+(KOKYU-LIN 1.5 power recovery plan). ``make low-handoff`` builds its hand-off set into
+``build/low/handoff/``, with the same files as above.
+
+Firmware
+~~~~~~~~
+
+Nothing changes: registers, fields, reset values, ``ID`` and every output are release 1.4's, bit
+for bit and at 13 cycles, so firmware cannot tell 1.5 from 1.4 and needs no change.
+
+Chip
+~~~~
+
+- Power. At the workload one instance takes 52.3 mW, 35.8 mW of it in the standard cells, and
+  four take 209 mW against release 1.4's 266 mW. Of the 14.3 mW saved, 12.9 mW is the SRAMs'
+  clock power by their typical view, an estimate that a real macro will not save in full. Over a
+  capture's write cycles an instance takes 53.2 mW (55.4 mW in 1.4), and leakage at SS is
+  1.074 mW.
+- IR. The macro's own static drop is 0.80% on its worst rail (1.14% in 1.4), so the chip's share
+  of the 2% grows to 1.20%.
+- Layout. Pins, pin order, outline, the LEF abstract and the supply pins are release 1.4's, so
+  the chip's floorplan and routing do not change. Every mask is new.
+- Views. The cells, clock tree, netlist, parasitics and timing models are new: the chip retimes
+  with 1.5's views. Port timing of the views is within 1.8 ps of flat timing at every corner,
+  and clock insertion at SS is 230.7 to 251.1 ps over every sink.
+- Gated SRAM clocks. Each SRAM's clock pin now sits behind a clock gate in its channel, opened
+  by the registered chip enable, and the tree builder hangs that gate where the SRAM pin meets
+  the registers' arrival (231.9 to 239.3 ps at SS). A chip-level timing of the macro takes the
+  views, which include the gates. In test, ``scan_en`` opens every gate, so the SRAMs are clocked
+  in shift and capture as in 1.4; a memory test through the capture path must raise the chip
+  enable, as before.
+- Scan. There are still nine chains, but their lengths and order are new (8,802 flops), so the
+  test program takes 1.5's chains and both shift and capture patterns are made again.
+
+Base for later metal changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, a metal-only change starts from release 1.5's routed layout, not from
+1.3's: its 1,794 spares in 138 groups are unused and placed by release 1.3's plan, with the same
+mix and reach (spare plan, and "Later metal-only changes" above). Such a change takes release
+1.5's routed DEF as its frozen start and the digest of its placement and supply wiring, which
+``scripts/base_digest.py`` writes from the release run's DEF.
+
 What rests on estimates
 -----------------------
 

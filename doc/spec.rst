@@ -577,7 +577,11 @@ Capture address in the lane                capture write                       1
 Linear terms, near flag, sign (3 to 6)     one entry in four, by pointer       4 a lane
 Dither alignment codes                     one entry in eleven, by pointer     11 a lane
 Dither delay, shift and enable copy        set pulse                           1 a lane
+Set pulse line of the lane                 while it holds a pulse              1 a lane
 Dead-band thresholds                       cycle after the set, after reset    1
+Correlation totals                         cycle after the sums' copy          1
+Block counter                              block end                           1
+Set block                                  set cycle of an applied commit      1
 =========================================  ==================================  ===================
 
 The four delay stages of the linear terms, near flag and sign form a ring of four entries with a
@@ -585,7 +589,8 @@ one-hot pointer; the entry that the next edge loads is the one read into stage 7
 loaded four edges earlier. The dither alignment line forms a ring of eleven entries, each loaded
 with the sent code once in eleven cycles; with ``w`` the entry that the next edge loads, the
 code sent ``i - 1`` cycles before the current one is in entry ``(w + 12 - i) mod 11``, for ``i``
-from 2 to 12. The spare flops stay on the ungated clk_adc tree.
+from 2 to 12. Reset clears every entry and puts each pointer on its first entry. The spare flops
+stay on the ungated clk_adc tree.
 
 Speed grades
 ------------

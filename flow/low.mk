@@ -23,7 +23,7 @@ LOW_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(LOW_SETTI
 low_make = $(LOW_ENVIRONMENT) $(MAKE) --no-print-directory $(LOW_VARIABLES)
 
 .PHONY: low-sources low-synth low-place low-ci-flow low-backend low-handoff low-checks low-check-plan \
-	low-check-lef low-check-power low-equiv low-power low-function low-signoff
+	low-check-base low-base-digest low-check-lef low-check-power low-equiv low-power low-function low-signoff
 
 # PATCHED SOURCES
 $(LOW_DIR)/stamps/sources: FORCE
@@ -70,11 +70,19 @@ LOW_CHECK_VARIABLES = CHECK_DIR=$(LOW_DIR)/checks CHECK_LAYOUT=$(LOW_BACK)/6_fin
 	CHECK_SPEF=$(LOW_HANDOFF)/$(DESIGN)_CORNER.spef CHECK_VIEW=$(LOW_HANDOFF)/$(DESIGN)_CORNER.lib \
 	CHECK_VIEW_SDC=$(LOW_HANDOFF)/$(DESIGN)_func_CORNER.sdc CHECK_SYNTH=$(LOW_NETLIST)
 
-low-checks: low-check-plan low-check-lef low-check-power low-equiv low-sources
+low-checks: low-check-plan low-check-base low-check-lef low-check-power low-equiv low-sources
 	$(low_make) -k $(LOW_CHECK_VARIABLES) checks check-floorplan
 
 low-check-plan:
 	python3 scripts/spare_check.py $(LOW_BACK)/6_final.def $(SPARE_CHECK_OPTIONS)
+
+# Release 1.5 is the base of later metal-only changes. The digests of its placement and supply
+# wiring are written from the release's DEF and committed.
+low-check-base:
+	python3 scripts/base_digest.py $(LOW_BACK)/6_final.def --release 1.5 --check flow/low_base.txt
+
+low-base-digest:
+	python3 scripts/base_digest.py $(LOW_BACK)/6_final.def --release 1.5 --write flow/low_base.txt
 
 low-check-lef:
 	python3 scripts/lef_match.py $(ECO_HANDOFF)/$(DESIGN).lef $(LOW_HANDOFF)/$(DESIGN).lef

@@ -88,6 +88,14 @@ command = "make low-check-plan"
 says = "is not fixed"
 needs = ["build/low/back/6_final.def"]
 
+# the same spare flop moved, against the committed digest of release 1.5's placement
+[[fault]]
+name = "base_moved"
+build = "python3 tests/faults/spare_unfixed.py build/low/back/6_final.def"
+command = "make low-check-base"
+says = "placement differs"
+needs = ["build/low/back/6_final.def"]
+
 # dout_2[5] moved one M5 track east in the LEF abstract of release 1.5
 [[fault]]
 name = "lef_pin_shift"
