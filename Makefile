@@ -88,7 +88,7 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function eco-function ci-flow fast-function fast-ci-flow spare-ci-flow metal-function
+ci: function eco-function ci-flow low-function low-ci-flow
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
