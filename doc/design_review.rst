@@ -550,3 +550,106 @@ as the plan gives them, and the mapping was found exact apart from row M1, which
      - low
      - Reworded, the study's setup given, and the integration notes say that the ID stays.
      - Specification, "Dither scaling"; integration notes, "Release 1.4".
+
+Power recovery of release 1.5
+-----------------------------
+
+The architecture plan's section for release 1.5 and its locked limits were reviewed against
+release 1.4's capture RTL before the change (rows L1 to L3). The power plan of release 1.5 and
+the specification's gated registers were then reviewed after the first two layouts, by a reviewer
+who had only the requirements, the specification and interface description, and the plan. The
+reviewer worked accesses after a long idle, back-to-back writes and reads, a read taken after the
+macro's gate closed, a reset of each domain alone during a capture, scan shift with the gates
+closed, the change from shift to func, a glitch on a gate enable, hold at FF on the SRAM pins and
+the rings, skew between a gated SRAM clock and its registers, the typical-only SRAM view, the
+power figures and the rings' sequence against a shift line. Every case but those in rows L4 to
+L12 was found sound; rows L4, L9 and L12 were shown to be no fault of the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Gating each SRAM's clock removes the 12.9 mW that the view charges on idle edges and
+       meets the total goal with nothing else changed, while a real macro saves far less.
+     - high
+     - A second locked goal on the standard cells, ``power_mw - macro_power_mw`` at most
+       36.0 mW; the SRAM saving is reported apart as an estimate.
+     - Sign-off goals (run 27); power by class and unit before and after (runs 25 and 27).
+   * - L2
+     - The lock fixed the workload but not how power is measured: a window over the reset or
+       idle end, another corner or mode could lower the figure.
+     - medium
+     - The locked limits fix ``func`` and ``TT``, and a goal holds ``workload_ns`` at 20,000 or
+       more.
+     - Sign-off goals (run 27).
+   * - L3
+     - SS leakage moves by about 2% between layouts and workload power by about 1%, so both
+       bounds sat inside the spread.
+     - medium
+     - Leakage bounded by 1.4's 1.157 mW with a leakage-recovery step in the flow; capture
+       power at most 2% above 1.4's over one capture's write cycles.
+     - ``make low-check-power`` on both layouts (run 27), with the planted fault
+       ``vt_leakage``.
+   * - L4
+     - Every new gate puts its registers one gate further from the root, so the rings' load
+       paths and scan hops into them would miss hold at FF by about 13 ps.
+     - high
+     - No fault as built: the tree builder balances registers behind gates with the rest of the
+       tree. Only the SRAM pins, which the flow takes off the tree and hangs back, came 50 ps
+       late, and the SRAM feed now moves the gate's clock input up the tree.
+     - Clock check over every sink at SS, TT and FF; sign-off hold at FF (run 27).
+   * - L5
+     - The plan's count of four gates implies that the SRAM's address and data registers sit
+       behind the macro's gate, so the first read after an idle would use an old address and
+       word 0 of a capture would be lost.
+     - medium
+     - Stated: the address and write-data registers keep release 1.4's gate, opened by a
+       capture write or a read request, and only the macro pin is behind the new gate. The plan
+       and the specification list each gate with its enable.
+     - Bench runs ``cap_idle`` and ``cap_back_to_back`` (run 27).
+   * - L6
+     - A one-hot ring pointer cleared to zero by reset never loads an entry again.
+     - medium
+     - The pointers reset to their first entry, which the specification now says.
+     - Bench runs ``adc_reset`` and ``cap_resets``; four-state reset check.
+   * - L7
+     - The standard cells' margin (0.25 to 0.45 mW predicted) lies within a new layout's spread.
+     - medium
+     - Three more groups gated (the sequencer's totals, the block counter and set block, each
+       lane's set pulse line); the layout's figure is the margin that counts.
+     - Sign-off goal ``cell_power_mw`` (run 27).
+   * - L8
+     - Leakage at SS recomputes to 1.167 mW before recovery, and the recovery had no figure.
+     - medium
+     - The recovery pass after the routed ECO, measured on the first layouts at 1.14 to
+       1.03 mW.
+     - ``make low-check-power`` (run 27).
+   * - L9
+     - SRAM paths rest on a typical-only view with a 5% derate, which is optimistic at SS.
+     - medium
+     - No change in the design: the SRAM paths' slacks are marked as estimates, as for every
+       release, and the run record gives them apart.
+     - Run 27, SRAM paths at SS and FF.
+   * - L10
+     - The dither lane's copy of delay, shift and enable must load at the edge that starts the
+       cycle before the set cycle; "loads on a set pulse" leaves the edge open.
+     - low
+     - Stated: it loads at the same edge as in release 1.4, the one after the set pulse's cycle.
+     - Bench runs ``delays`` and ``delay_sweep``.
+   * - L11
+     - The capture-power bound had neither a predicted figure nor a run.
+     - low
+     - The plan predicts it, and ``make low-check-power`` measures it on both layouts.
+     - Run 27.
+   * - L12
+     - "A mutant that holds a gate enable high changes only power" is false for the ring gates.
+     - low
+     - No fault in the design; the plan limits the sentence to the SRAM and seldom-loaded
+       gates.
+     - Mutant draws (run 27).

@@ -25,7 +25,7 @@ Release 1.5 has its own sign-off configuration, ``signoff/kokyu_lin_low.toml``, 
 the standard cells. Release 1.4's routed DEF is its frozen start, with ports, pins, pin order and
 outline kept. Every own check of release 1.3 runs on 1.5 (``make low-checks``), and
 ``make low-check-power`` holds leakage at SS to 1.157 mW and power over one capture's write
-cycles to 2% above release 1.4's, measured by the same scripts on both layouts. Four planted
+cycles to 2% above release 1.4's, measured by the same scripts on both layouts. Five planted
 faults are in the configuration. Run 27 is the whole sign-off with ``--record`` and run 28 the
 release run (records in ``runs/``).
 

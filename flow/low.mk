@@ -4,7 +4,7 @@
 # of its own with the grade's constraints, and follows release 1.3's flow and spare plan.
 LOW_DIR := build/low
 LOW_SOURCES := $(LOW_DIR)/src
-LOW_PATCHES := low/rtl.patch
+LOW_PATCHES := low/rtl.patch low/tb.patch
 LOW_RTL_FILES = $(addprefix $(LOW_SOURCES)/,$(RTL_FILES))
 LOW_CONFIG := signoff/$(DESIGN)_low.toml
 LOW_SETTINGS := flow/low_settings.tcl

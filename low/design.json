@@ -62,13 +62,13 @@
       "+test=golden,golden_eco,golden_guard",
       "+test=adc_reset",
       "+test=apb_reset,field_resets,guard_resets",
-      "+test=adc_stop",
+      "+test=adc_stop,shift_func",
       "+test=calibration,dead_band",
       "+test=set_update,field_commit,guard_commit",
       "+test=overflow,band_overflow",
       "+test=corners",
-      "+test=capture",
-      "+test=delays,scale_hold,guard_zone",
+      "+test=capture,cap_idle,cap_back_to_back,cap_resets",
+      "+test=delays,scale_hold,guard_zone,delay_sweep",
       "+test=registers,field_registers"
     ]
   },
