@@ -634,8 +634,8 @@ L12 was found sound; rows L4, L9 and L12 were shown to be no fault of the design
      - SRAM paths rest on a typical-only view with a 5% derate, which is optimistic at SS.
      - medium
      - No change in the design: the SRAM paths' slacks are marked as estimates, as for every
-       release, and the run record gives them apart.
-     - Run 27, SRAM paths at SS and FF.
+       release, and ``make low-sram-paths`` gives them apart at SS and FF.
+     - ``make low-sram-paths``, part of ``make low-checks`` (run 27).
    * - L10
      - The dither lane's copy of delay, shift and enable must load at the edge that starts the
        cycle before the set cycle; "loads on a set pulse" leaves the edge open.

@@ -22,7 +22,7 @@ LOW_ENVIRONMENT = CONSTRAINTS_DIR=$(FAST_CONSTRAINTS) GRADE_SETTINGS=$(LOW_SETTI
 	SYNTH_SDC=$(FAST_CONSTRAINTS)/$(DESIGN)_func.sdc
 low_make = $(LOW_ENVIRONMENT) $(MAKE) --no-print-directory $(LOW_VARIABLES)
 
-.PHONY: low-sources low-synth low-place low-ci-flow low-backend low-handoff low-checks low-check-plan \
+.PHONY: low-sources low-synth low-place low-ci-flow low-backend low-handoff low-checks low-check-plan low-sram-paths \
 	low-check-base low-base-digest low-check-lef low-check-power low-equiv low-power low-function low-signoff
 
 # PATCHED SOURCES
@@ -70,7 +70,7 @@ LOW_CHECK_VARIABLES = CHECK_DIR=$(LOW_DIR)/checks CHECK_LAYOUT=$(LOW_BACK)/6_fin
 	CHECK_SPEF=$(LOW_HANDOFF)/$(DESIGN)_CORNER.spef CHECK_VIEW=$(LOW_HANDOFF)/$(DESIGN)_CORNER.lib \
 	CHECK_VIEW_SDC=$(LOW_HANDOFF)/$(DESIGN)_func_CORNER.sdc CHECK_SYNTH=$(LOW_NETLIST)
 
-low-checks: low-check-plan low-check-base low-check-lef low-check-power low-equiv low-sources
+low-checks: low-check-plan low-check-base low-check-lef low-check-power low-sram-paths low-equiv low-sources
 	$(low_make) -k $(LOW_CHECK_VARIABLES) checks check-floorplan
 
 low-check-plan:
@@ -127,3 +127,13 @@ low-function: low-sources
 
 low-signoff: low-handoff metal-handoff eco-handoff low-sources
 	signoff run $(LOW_CONFIG) $(SIGNOFF_LOW_OPTIONS); status=$$?; $(MAKE) -k low-checks || status=1; exit $$status
+
+# SRAM PATHS OF RELEASE 1.5
+# Setup and hold at the SRAM pins behind the new macro gates, at SS and FF, on the macro's
+# typical-only view.
+low-sram-paths: low-sram-paths-ss low-sram-paths-ff
+
+low-sram-paths-%: $(LOW_HANDOFF)/MANIFEST.txt
+	@mkdir -p $(LOW_DIR)/checks/paths
+	@$(LOW_ENVIRONMENT) $(call check_timing,scripts/sram_paths.tcl,$(LOW_DIR)/checks/paths/sram_$*.log,CHECK_CORNER=$* \
+	  CHECK_LAYOUT=$(LOW_BACK)/6_final.odb CHECK_SPEF=$(LOW_HANDOFF)/$(DESIGN)_$*.spef)
