@@ -47,6 +47,23 @@ kokyu_lin_fast,setup_slack_ns,0.025524
 kokyu_lin_fast,synth_cells,52025
 kokyu_lin_fast,timed_endpoints,35378
 kokyu_lin_fast,wire_length_um,334497
+kokyu_lin_low,bench_cycles,24491
+kokyu_lin_low,bench_latency_cycles,13
+kokyu_lin_low,bench_samples_per_cycle,4
+kokyu_lin_low,cell_area_um2,9083.47
+kokyu_lin_low,cell_power_mw,35.8078
+kokyu_lin_low,core_area_um2,20232.4
+kokyu_lin_low,die_area_um2,20301
+kokyu_lin_low,excepted_endpoints,276
+kokyu_lin_low,exceptions,12
+kokyu_lin_low,hold_slack_ns,0.009414
+kokyu_lin_low,max_delays_ns,10.8333
+kokyu_lin_low,period_ns,0.8333
+kokyu_lin_low,power_mw,52.3234
+kokyu_lin_low,setup_slack_ns,0.021286
+kokyu_lin_low,synth_cells,52153
+kokyu_lin_low,timed_endpoints,35946
+kokyu_lin_low,wire_length_um,371900
 kokyu_lin_metal,bench_cycles,24491
 kokyu_lin_metal,bench_latency_cycles,13
 kokyu_lin_metal,bench_samples_per_cycle,4
