@@ -66,7 +66,7 @@
       "+test=calibration,dead_band",
       "+test=set_update,field_commit,guard_commit",
       "+test=overflow,band_overflow",
-      "+test=corners",
+      "+test=corners,ring_phases",
       "+test=capture,cap_idle,cap_back_to_back,cap_resets",
       "+test=delays,scale_hold,guard_zone,delay_sweep",
       "+test=registers,field_registers"
