@@ -300,18 +300,18 @@ Chip
 - Power. At the workload one instance takes 52.3 mW, 35.8 mW of it in the standard cells, and
   four take 209 mW against release 1.4's 266 mW. Of the 14.3 mW saved, 12.9 mW is the SRAMs'
   clock power by their typical view, an estimate that a real macro will not save in full. Over a
-  capture's write cycles an instance takes 53.2 mW (55.4 mW in 1.4), and leakage at SS is
+  capture's write cycles an instance takes 54.0 mW (55.4 mW in 1.4), and leakage at SS is
   1.074 mW.
 - IR. The macro's own static drop is 0.80% on its worst rail (1.14% in 1.4), so the chip's share
   of the 2% grows to 1.20%.
 - Layout. Pins, pin order, outline, the LEF abstract and the supply pins are release 1.4's, so
   the chip's floorplan and routing do not change. Every mask is new.
 - Views. The cells, clock tree, netlist, parasitics and timing models are new: the chip retimes
-  with 1.5's views. Port timing of the views is within 1.8 ps of flat timing at every corner,
-  and clock insertion at SS is 230.7 to 251.1 ps over every sink.
+  with 1.5's views. Port timing of the views is within 1.0 ps of flat timing at every corner,
+  and clock insertion at SS is 223.4 to 245.3 ps over every sink.
 - Gated SRAM clocks. Each SRAM's clock pin now sits behind a clock gate in its channel, opened
   by the registered chip enable, and the tree builder hangs that gate where the SRAM pin meets
-  the registers' arrival (231.9 to 239.3 ps at SS). A chip-level timing of the macro takes the
+  the registers' arrival (230.8 to 236.0 ps at SS). A chip-level timing of the macro takes the
   views, which include the gates. In test, ``scan_en`` opens every gate, so the SRAMs are clocked
   in shift and capture as in 1.4; a memory test through the capture path must raise the chip
   enable, as before.

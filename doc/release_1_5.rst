@@ -35,7 +35,7 @@ Figure                              Release 1.4 (run 24)    Release 1.5 (run 27)
 Power, workload, TT                 66.6 mW                 52.3 mW
 Standard cells (power less macros)  37.2 mW                 35.8 mW
 SRAMs (typical view, estimate)      29.4 mW                 16.5 mW
-Power over one capture, TT          55.4 mW                 53.2 mW
+Power over one capture, TT          55.4 mW                 54.0 mW
 Leakage, SS                         1.157 mW                1.074 mW
 Setup slack, SS                     +19.1 ps                +21.3 ps
 Hold slack, FF and SS               +9.1 ps, +27.4 ps       +9.4 ps, +29.2 ps

@@ -32,6 +32,10 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 22   whole sign-off, PASS      1.4 metal   +19.1   0     +9.1      0         0                20,301    ``22_metal_signoff.rst``
 23   release run, 1.0 to 1.4   1.4 metal   +19.1   0     +9.1      0         0                20,301    ``23_release_1_4.rst``
 24   release sign-off of 1.4   1.4 metal   +19.1   0     +9.1      0         0, six draws     20,301    ``23_release_1_4.rst``
+25   power analysis of 1.4     1.4 metal   \-      \-    \-        \-        \-               \-        ``25_power_analysis.rst``
+26   layouts a to e of 1.5     1.5 power   +21.3   0     +9.4      0         0                20,301    ``26_low_layouts.rst``
+27   whole sign-off, PASS      1.5 power   +21.3   0     +9.4      0         0, three draws   20,301    ``27_low_signoff.rst``
+28   release run, 1.0 to 1.5   1.5 power   +21.3   0     +9.4      0         0                20,301    ``28_release_1_5.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -39,13 +43,15 @@ route (seven by one track, one by two) and under the full capacity; detailed rou
 violation. Run 16's figures are the 4.8 GS/s grade's, run 20's are release 1.3's and runs 23 and
 24's release 1.4's; the older releases gave their earlier figures again in each. Run 23 failed
 release 1.4's sign-off for want of its sources and record, and run 24 repeated that sign-off
-alone on run 23's build. Run 21's figures
+alone on run 23's build. Run 28's figures are release 1.5's; its record says which releases it
+signed off. Run 21's figures
 are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
 (``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``), run 19 for release
-1.3 with spare cells (``kokyu_lin_spare``) and run 22 for release 1.4 (``kokyu_lin_metal``).
-``kokyu_lin.png`` is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run
-12's, ``kokyu_lin_fast.png`` run 15's, ``kokyu_lin_spare.png`` run 19's and
-``kokyu_lin_metal.png`` run 22's, each scaled to 360 pixels wide.
+1.3 with spare cells (``kokyu_lin_spare``), run 22 for release 1.4 (``kokyu_lin_metal``) and
+run 27 for release 1.5 (``kokyu_lin_low``). ``kokyu_lin.png`` is run 10's routed layout from
+``make picture``, ``kokyu_lin_eco.png`` run 12's, ``kokyu_lin_fast.png`` run 15's,
+``kokyu_lin_spare.png`` run 19's, ``kokyu_lin_metal.png`` run 22's and ``kokyu_lin_low.png``
+run 26's layout e, which run 27 signed off, each scaled to 360 pixels wide.
