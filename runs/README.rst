@@ -35,7 +35,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 25   power analysis of 1.4     1.4 metal   \-      \-    \-        \-        \-               \-        ``25_power_analysis.rst``
 26   layouts a to e of 1.5     1.5 power   +21.3   0     +9.4      0         0                20,301    ``26_low_layouts.rst``
 27   whole sign-off, PASS      1.5 power   +21.3   0     +9.4      0         0, three draws   20,301    ``27_low_signoff.rst``
-28   release run, 1.0 to 1.5   1.5 power   +21.3   0     +9.4      0         0                20,301    ``28_release_1_5.rst``
+28   release run, all but 1.4  1.5 power   +21.3   0     +9.4      0         0                20,301    ``28_release_1_5.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
