@@ -14,6 +14,8 @@ METAL_BACK := $(METAL_DIR)/back
 METAL_HANDOFF := $(METAL_DIR)/handoff
 METAL_START := $(SPARE_DIR)/back/6_final
 
+# The change reads release 1.3's layout and the grade's netlist, so the stamps of those
+# inputs first make the releases that build them.
 
 # PATCHED SOURCES
 $(METAL_DIR)/stamps/sources: FORCE
@@ -36,7 +38,10 @@ metal-sources: $(METAL_DIR)/sources.done fast-sources
 # spares.
 metal-synth: $(METAL_DIR)/synth/$(DESIGN).v
 
-$(METAL_DIR)/release_synth/$(DESIGN).v: $(FAST_DIR)/flow/synth/$(DESIGN).v tools/synth_eco.tcl
+$(METAL_DIR)/stamps/release_synth: fast-synth FORCE
+	$(call input_stamp,$(FAST_DIR)/flow/synth/$(DESIGN).v tools/synth_eco.tcl)
+
+$(METAL_DIR)/release_synth/$(DESIGN).v: $(METAL_DIR)/stamps/release_synth
 	@mkdir -p $(@D)
 	$(FAST_ENVIRONMENT) $(call synthesize_like,$(METAL_DIR)/release_synth,$(FAST_DIR)/flow/synth.files)
 	cmp $@ $(FAST_DIR)/flow/synth/$(DESIGN).v || { echo "the recorded synthesis differs from the grade's netlist"; exit 1; }
@@ -58,7 +63,7 @@ $(METAL_DIR)/synth/$(DESIGN).v: $(METAL_DIR)/stamps/synth $(METAL_DIR)/release_s
 # sign-off's RTL check and proved by the project's own proof.
 metal-reference: $(METAL_DIR)/reference/$(DESIGN).v
 
-$(METAL_DIR)/stamps/reference: FORCE
+$(METAL_DIR)/stamps/reference: fast-synth FORCE
 	$(call input_stamp,metal/change.csv flow/spare_mix.csv scripts/metal_reference.py $(FAST_DIR)/flow/synth/$(DESIGN).v)
 
 $(METAL_DIR)/reference/$(DESIGN).v: $(METAL_DIR)/stamps/reference
@@ -71,7 +76,7 @@ $(METAL_DIR)/reference/$(DESIGN).v: $(METAL_DIR)/stamps/reference
 # them on release 1.3's routed DEF.
 metal-plan: $(METAL_DIR)/connections.csv
 
-$(METAL_DIR)/stamps/plan: FORCE
+$(METAL_DIR)/stamps/plan: spare-backend FORCE
 	$(call input_stamp,metal/change.csv flow/spare_mix.csv scripts/metal_plan.py $(METAL_START).def)
 
 $(METAL_DIR)/connections.csv $(METAL_DIR)/metal_spares.rst &: $(METAL_DIR)/stamps/plan
@@ -91,7 +96,7 @@ metal-check-table: $(METAL_DIR)/metal_spares.rst
 # wire, cell, fill cell and supply shape stays as it was.
 metal-layout: $(METAL_BACK)/6_final.odb
 
-$(METAL_DIR)/stamps/layout: FORCE
+$(METAL_DIR)/stamps/layout: spare-backend FORCE
 	$(call input_stamp,$(METAL_START).odb flow/metal.tcl flow/settings.tcl $(METAL_DIR)/connections.csv)
 
 # The hand-off steps run in a make of their own with BACK_DIR set to this folder, where the
@@ -126,7 +131,7 @@ MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 metal-masks: metal-backend
 	@$(MAKE) --no-print-directory $(METAL_HANDOFF)/$(DESIGN)_masks.txt
 
-$(METAL_DIR)/stamps/masks: FORCE
+$(METAL_DIR)/stamps/masks: spare-backend FORCE
 	$(call input_stamp,$(METAL_BACK)/6_final.gds $(SPARE_DIR)/back/6_final.gds scripts/mask_diff.py)
 
 $(METAL_HANDOFF)/$(DESIGN)_masks.txt: $(METAL_DIR)/stamps/masks
