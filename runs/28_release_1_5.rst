@@ -29,8 +29,9 @@ Both passed::
 Release 1.4's sign-off (``signoff run signoff/kokyu_lin_metal.toml --release`` and ``make -k
 metal-checks``) started at 13:52 and was stopped at once, because it could not end in the time
 left. Run 28 therefore does not sign off release 1.4. Its layout, hand-off set and sources
-were rebuilt in this run and its DEF equals run 23's; its last release sign-off is run 24. Every
-own check of releases 1.0, 1.1, 1.2, 1.3 and 1.5 passed.
+were rebuilt in this run and its DEF equals run 23's. Its last release sign-off was run 24, and
+run 29 signed it off afterwards from a fresh clone. Every own check of releases 1.0, 1.1, 1.2,
+1.3 and 1.5 passed.
 
 While release 1.0 was being signed off, the clone was pulled to ``446883a`` and release 1.5's
 sources were built again (``make low-sources``). That commit adds the bench run ``ring_phases``
