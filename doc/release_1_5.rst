@@ -26,8 +26,9 @@ the standard cells. Release 1.4's routed DEF is its frozen start, with ports, pi
 outline kept. Every own check of release 1.3 runs on 1.5 (``make low-checks``), and
 ``make low-check-power`` holds leakage at SS to 1.157 mW and power over one capture's write
 cycles to 2% above release 1.4's, measured by the same scripts on both layouts. Five planted
-faults are in the configuration. Run 27 is the whole sign-off with ``--record``, and runs 28 and 29
-are the release run, run 29 for release 1.4 alone (records in ``runs/``).
+faults are in the configuration. Run 27 is the whole sign-off with ``--record``. Run 28 is the
+release run, and run 30 signed off all six releases again in one ``make signoff`` (records in
+``runs/``).
 
 ==================================  ======================  ======================
 Figure                              Release 1.4 (run 24)    Release 1.5 (run 27)

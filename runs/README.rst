@@ -37,6 +37,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 27   whole sign-off, PASS      1.5 power   +21.3   0     +9.4      0         0, three draws   20,301    ``27_low_signoff.rst``
 28   release run, all but 1.4  1.5 power   +21.3   0     +9.4      0         0                20,301    ``28_release_1_5.rst``
 29   release sign-off of 1.4   1.4 metal   +19.1   0     +9.1      0         0                20,301    ``29_release_1_4.rst``
+30   release run, 1.0 to 1.5   1.5 power   +21.3   0     +9.4      0         0                20,301    ``30_release_run.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -45,7 +46,8 @@ violation. Run 16's figures are the 4.8 GS/s grade's, run 20's are release 1.3's
 24's release 1.4's; the older releases gave their earlier figures again in each. Run 23 failed
 release 1.4's sign-off for want of its sources and record, and run 24 repeated that sign-off
 alone on run 23's build. Run 28's figures are release 1.5's; its record says which releases it
-signed off, and run 29 signed off release 1.4, which run 28 had left out. Run 21's figures
+signed off, and run 29 signed off release 1.4, which run 28 had left out. Run 30 signed off
+all six in one ``make signoff``, with release 1.5's figures in its row. Run 21's figures
 are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
