@@ -480,7 +480,7 @@ as the plan gives them, and the mapping was found exact apart from row M1, which
      - Model hold study.
    * - M3
      - A held level keeps the shift that its climb reached, one above the lowest clear shift after
-       a double rise (1400, 1550, -1900 and -2050 LSB), so its dither is half of what the range
+       a double rise (1400, 1550 and -1900 LSB), so its dither is half of what the range
        allows. The specification's cost statement missed it.
      - medium
      - Stated as a cost in the specification and the plan. The study adds the rule 1.4+settle,

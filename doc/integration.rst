@@ -118,16 +118,25 @@ it.
   with the views' ``clk_adc`` arcs.
 - ``rst_adc_n`` also enters a two-flop synchronizer on ``clk_apb`` inside the macro. Flat
   timing bounds the path from the pin to that synchronizer to one ``clk_adc`` period
-  (``set_max_delay`` without clock latency, including the 444 ps input budget), and the views
-  carry no arc for it, because a Liberty arc can only be a check against ``clk_apb``, which is
-  asynchronous to the reset's launch. Inside the macro that wire takes 24 ps and the flop's
-  setup 14 ps at SS, so the chip must bound the reset's arrival at each instance's pin to
-  850 ps after the launching ``clk_adc`` edge, without clock latency::
+  (``set_max_delay`` without clock latency, including the input budget of half a period), and
+  the views carry no arc for it, because a Liberty arc can only be a check against ``clk_apb``,
+  which is asynchronous to the reset's launch. The chip must therefore bound the reset's
+  arrival at each instance's pin, without clock latency, to the period less that wire and the
+  flop's setup at SS:
 
-      set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_pins {*/rst_adc_n}]
+  ==========================  ========  ============  =====  =====  =====
+  Release                     Period    Input budget  Wire   Setup  Bound
+  ==========================  ========  ============  =====  =====  =====
+  1.0, 1.1                    888.8 ps  444 ps        24 ps  14 ps  850 ps
+  4.8 GS/s grade, 1.5         833.3 ps  416.65 ps     24 ps  14 ps  795 ps
+  ==========================  ========  ============  =====  =====  =====
 
-  A chip that keeps the 444 ps input budget at the ``clk_adc`` arcs meets this bound with
-  margin.
+  The grade's wire (24.2 ps, one input buffer) and setup (14.0 ps) are from release 1.5's
+  routed layout at SS. For the delivered grade::
+
+      set_max_delay 795 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_pins {*/rst_adc_n}]
+
+  A chip that keeps the input budget at the ``clk_adc`` arcs meets this bound with margin.
 - Views against flat timing: each view's port arcs lie within 1.8 ps of flat timing of the
   routed block at SS, TT and FF (own check, run 10), on exactly the hand-off files.
 
@@ -141,6 +150,13 @@ shadow set, and commits it. Background calibration is then enabled by ``CTRL.CAL
 later commit. Once the loop has converged, firmware lowers ``STEP_G`` and ``STEP_A`` by
 reading the active set back, writing it to the shadow set with the smaller steps and
 committing again.
+
+``G1`` and ``GD`` step together at every set cycle (``pos`` 32), so a readback whose reads of
+``G1`` and ``GD`` straddle a set cycle gives a difference one step off, which the loop then keeps.
+Firmware therefore reads ``G1``, ``GD`` and ``A3`` of one block: it polls ``BLOCK_CNT`` until it
+moves, reads the three, and repeats if ``BLOCK_CNT`` has moved again. The first read then comes
+after that block's set cycle, and with ``B`` of 9 or more the readback completes. Each of the
+readbacks whose mean is committed is taken this way.
 
 Release 1.1
 -----------
@@ -156,11 +172,12 @@ For firmware the change is two registers of the shadow set (interface, "Coeffici
 
 - ``DEAD_BAND`` (074) holds a coefficient still while its block sum is inside a threshold, and
   ``SCALE_HOLD`` (078) makes a decrease of the dither shift wait for that many quiet blocks.
-  Both reset to release 1.0's behaviour, so firmware written for release 1.0 runs unchanged.
+  At their reset values the sample path and the loop are release 1.0's, and the scaling
+  differs only by release 1.4's guard zone, so firmware written for release 1.0 runs unchanged.
 - Both apply through ``COMMIT`` at the set cycle, like every other field of the set, and read
   back at 0B4 and 0B8 once active.
-- Firmware tells the releases apart by a read of 074 right after a successful read of ``ID``:
-  release 1.0 ends it with PSLVERR.
+- Firmware tells release 1.0 from the later releases by the read of 074 that the interface
+  describes ("Coefficient set").
 - The recommended use is in the specification, "Convergence" and "Dither scaling": converge
   with the dead band off, then commit the averaged coefficients with steps 4 and 6 and dead
   bands of three times the block-sum noise (6BD1D for a busy full-scale input at ``B = 16``),

@@ -14,7 +14,7 @@ Lane ``k`` runs from 0 at the west to 3 at the east.
 Port                             Dir  Width  Edge   Timing
 ===============================  ===  =====  =====  ==============================================================
 ``clk_adc``                      in   1      west   888.8 ps (833.3 ps, 4.8 GS/s grade) in ``func``; 10 ns in ``shift``
-``clk_apb``                      in   1      west   10 ns, asynchronous to ``clk_adc``
+``clk_apb``                      in   1      west   10 ns or slower, asynchronous to ``clk_adc``
 ``rst_adc_n``                    in   1      west   active low; released synchronously to ``clk_adc``
 ``apb_presetn``                  in   1      west   active low; released synchronously to ``clk_apb``
 ``apb_paddr``                    in   14     west   5.0 ns of 10 ns, ``clk_apb``
@@ -37,7 +37,7 @@ Port                             Dir  Width  Edge   Timing
 ===============================  ===  =====  =====  ==============================================================
 
 ``raw_k`` is ``{c1[3:0], c2[2:0], r[8:0]}``. ``dith_k`` carries the 5-bit signed dither code
-sent in each cycle. ``dout_k`` is two's complement. ``raw_k[i]`` and ``dout_k[i]`` share an x
+sent in each cycle, and is 0 while the ``clk_adc`` side is in reset. ``dout_k`` is two's complement. ``raw_k[i]`` and ``dout_k[i]`` share an x
 position. In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread; the chains exist in the
 netlist after layout.
 
@@ -79,13 +79,15 @@ Coefficient set
 
 The shadow set is read and written at 040 to 06C, 074 and 078. The active set reads at the same
 offset plus 040 (080 to 0AC, 0B4 and 0B8) and cannot be written. ``DEAD_BAND`` and
-``SCALE_HOLD`` are new in release 1.1, and 070 and 07C stay unmapped. ``ID`` is the same in both
-releases, so that every release 1.0 test passes on 1.1. Firmware tells the releases apart by a
-read of 074 right after a read of ``ID`` that ended without PSLVERR: release 1.0 ends it with
-PSLVERR, and release 1.1 returns ``DEAD_BAND``. A read of 074 alone is not enough, because
-release 1.1 also ends it with PSLVERR while ``clk_adc`` is in reset or stopped. At their reset
-values the two registers give release 1.0's sample path, loop and scaling; only their own
-four offsets answer differently.
+``SCALE_HOLD`` are new in release 1.1, and 070 and 07C stay unmapped. ``ID`` is the same in every
+release, so that every release 1.0 test passes on the later ones. Firmware tells release 1.0
+from the later releases by a read of 074 right after a read of ``ID`` that ended without
+PSLVERR, with ``clk_adc`` running and out of reset throughout both reads: release 1.0 ends it
+with PSLVERR, and the later releases return ``DEAD_BAND``. A read of 074 alone is not enough,
+because the later releases also end it with PSLVERR while ``clk_adc`` is in reset or stopped.
+At the reset values of the two registers the sample path and the loop are release 1.0's, and
+the scaling is release 1.0's except for release 1.4's guard zone; only their own four offsets
+answer differently.
 
 ======  ================  ==================================================  ==========
 Offset  Name              Fields                                              Reset
@@ -134,8 +136,11 @@ Offset  Name             Content
 0DC     ``CUB_N_HI``
 ======  ===============  =====================================================
 
-The sums change at each block end. Two reads of one sum can straddle a block end, so firmware
-reads ``BLOCK_CNT`` before and after and repeats if it moved.
+``BLOCK_CNT`` moves at ``pos`` 0, and each sum takes its new value in one cycle from ``pos`` 0 to
+``pos`` 16 of the next block. Two reads of one sum can straddle a block end, so firmware reads
+``BLOCK_CNT`` before and after and repeats if it moved. Each transfer crosses into ``clk_adc``
+and back and waits three ``clk_apb`` cycles (APB behaviour, step 3), so the four transfers take
+more than 400 ``clk_adc`` cycles, and this readout completes only with ``B`` of 9 or more.
 
 Capture window
 ~~~~~~~~~~~~~~
@@ -180,9 +185,11 @@ steps the same coefficient                      shadow set; the step changes the
 Two shadow writes with a block end between      Neither applies until COMMIT, so no block runs
 them                                            with a mixed set.
 COMMIT written twice before a decision cycle    One commit, with the shadow set as it is at
-                                                the decision cycle. A COMMIT that arrives
-                                                after the decision cycle (``pos`` 25 or later)
-                                                applies at the next block's set cycle.
+                                                the decision cycle, when both are performed
+                                                at ``pos`` 22 or earlier. A COMMIT performed
+                                                at ``pos`` 23 or later applies in the next
+                                                block, also after one that the decision cycle
+                                                took.
 Shadow write after COMMIT, before the set       The set cycle takes the shadow set as it is
 cycle                                           at the decision cycle (``pos = 24``).
 First sample that uses a new set                The sample whose input cycle is ``pos = 32``
@@ -198,13 +205,21 @@ Read of the capture window while capturing      PSLVERR, zero data, no SRAM acce
                                                 on.
 Read of the active set while it changes         Each register is read in one ``clk_adc``
                                                 cycle: the old or the new value, never a mix.
-STATUS write clearing ACC_OVF in the cycle an   The flag stays set (setting wins).
-accumulator saturates
+STATUS write clearing ACC_OVF near a            A saturating add of the sample of input cycle
+saturation                                      ``n`` sets ACC_OVF, which reads 1 from cycle
+                                                ``n + 11`` (linear sums) or ``n + 15`` (cubic
+                                                sums). A clear performed before that cycle
+                                                leaves it set.
 Access while ``clk_adc`` is in reset            PSLVERR at once, zero data; nothing written.
-Access while ``clk_adc`` is stopped             PSLVERR after the 64-cycle timeout. A write
-                                                that timed out is performed if ``clk_adc``
-                                                restarts while its request is still held,
-                                                and not otherwise; firmware rereads.
+Access while ``clk_adc`` is stopped             PSLVERR after the 64-cycle timeout. The
+                                                request of a transfer that timed out stays
+                                                raised until the ``clk_adc`` side performs
+                                                it or a reset drops it. Transfers that start
+                                                meanwhile end with PSLVERR after the timeout
+                                                and are not performed. A write that timed out
+                                                is performed if ``clk_adc`` restarts while its
+                                                request is still raised, and not otherwise;
+                                                firmware rereads.
 ==============================================  ==============================================
 
 Reset of one domain
@@ -215,7 +230,8 @@ synchronized into ``clk_apb``; while it reads low there, every transfer that is 
 ends in its first access cycle with PSLVERR, and no request is raised. A transfer whose
 acknowledge is crossing when the reset begins ends either with its correct data or with PSLVERR
 and zero data, never with zero data alone, because of the three-cycle wait in step 3. A transfer
-that ends five or more ``clk_apb`` cycles after ``rst_adc_n`` falls always ends with PSLVERR.
+that is open when ``rst_adc_n`` falls and ends five or more ``clk_apb`` cycles later ends with
+PSLVERR.
 After ``rst_adc_n`` rises, the ``clk_adc`` side accepts a request only after it has seen the
 request low, so a request raised before the reset is never performed twice.
 
@@ -225,9 +241,9 @@ flops delay this by two ``clk_apb`` edges, so from the third edge after ``apb_pr
 request that it had already taken, and the slave, after its reset, waits until it sees the
 acknowledge low before it raises a new request.
 
-A transfer that starts within three ``clk_apb`` cycles after either reset rises may still see
-the reset through its synchronizer: it then ends with PSLVERR and writes nothing. From the
-fourth cycle on, every transfer is performed normally.
+After either reset rises, a transfer whose setup phase begins after the third rising edge of
+``clk_apb`` that follows the release is performed normally. One that begins earlier may still
+see the reset through its synchronizer, and then ends with PSLVERR and writes nothing.
 
 Minimum widths: ``rst_adc_n`` low for 4 ``clk_apb`` cycles and 4 ``clk_adc`` cycles;
 ``apb_presetn`` low for 2 ``clk_apb`` cycles. Release both synchronously to their clock; the

@@ -62,7 +62,7 @@ the return, where the block after an increase still sees the old shift, as in re
 
 The guard rule has a cost that the review found (design review, row M3). A held level keeps the
 shift that its climb reached, and after a double rise that is one above the lowest clear shift
-(1400, -1900 and -2050 LSB keep shift 2 where 1 is clear, 1550 LSB keeps 3), so its dither is
+(1400 and -1900 LSB keep shift 2 where 1 is clear, 1550 LSB keeps 3), so its dither is
 half of what the range allows. 1.4+settle, studied after the review, keeps the lowest clear
 shift and also gives at most one change on the moving level. It needs one more flop and about 12
 more gates beside the sequencer, which groups 87 and 63 still hold, and is left for a later metal

@@ -60,7 +60,8 @@ What changed for firmware
 
 - Two registers, ``DEAD_BAND`` at 074 and ``SCALE_HOLD`` at 078, read back once active at 0B4
   and 0B8 (interface, "Coefficient set").
-- Firmware tells the releases apart by a read of 074 right after a successful ``ID`` read.
+- Firmware tells the releases apart by a read of 074 after a read of ``ID`` (interface,
+  "Coefficient set").
 - The recommended settings (specification, "Convergence" and "Dither scaling"): converge with
   the dead band off, then commit the averaged coefficients with steps 4 and 6 and dead bands of
   three times the block-sum noise, and ``HOLD`` = 32.

@@ -318,7 +318,8 @@ command) give:
 - With a busy input near full scale, coarse steps (6 and 8) bring ``G1`` and ``A3`` in from 2%
   and about 10% within 96 blocks of ``B = 16``; the loop then wanders by about four steps.
   Committing the mean of several active readbacks with smaller steps (2 and 4) then holds it
-  within one step, at 72.9 dB against 85.0 dB with exact coefficients.
+  within one step (each readback of one block, as the integration notes describe in "Registers
+  and firmware"), at 72.9 dB against 85.0 dB with exact coefficients.
 - ``A3`` needs a residue that covers the stage-1 range (a full-range slow sine or ramp). With an
   idle input the cubic sum follows the ``GD`` error, partly because ``t8`` is truncated, and
   ``A3`` drifts by many steps while ``GD`` converges. No input tried holds ``A3`` within one
@@ -426,8 +427,8 @@ Blocks near the range per 1,000, moving     19.5              2.0
 The moving level's two changes are the climb after its return, one of them the second rise
 above. We recommend ``HOLD`` = 32. The guard zone has two costs. A held level keeps the shift
 that its climb reached, which is one above the lowest clear shift when the climb rose twice in a
-row (in the study 1400, -1900 and -2050 LSB keep shift 2 where 1 is clear, and 1550 LSB keeps 3
-where 2 is clear), so its dither is half of what the range allows. A level inside the zone
+row (in the study 1400 and -1900 LSB keep shift 2 where 1 is clear, and 1550 LSB keeps 3 where 2
+is clear), so its dither is half of what the range allows. A level inside the zone
 but clear of the range at a lower shift (from 1024 to about 1183 LSB and from -1536 to about
 -1663 LSB) keeps its shift too. The busy input keeps shift 2, where releases 1.1 to 1.3 spent
 92% of blocks. The price of a long hold is that the dither stays reduced for up to ``HOLD``
