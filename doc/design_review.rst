@@ -653,3 +653,67 @@ L12 was found sound; rows L4, L9 and L12 were shown to be no fault of the design
      - No fault in the design; the plan limits the sentence to the SRAM and seldom-loaded
        gates.
      - Mutant draws (run 27).
+
+APB handshake change of release 1.6
+-----------------------------------
+
+The change plan of release 1.6 was reviewed before its sign-off, by a reviewer who had only the
+requirements, the interface description, the specification, the spare plan, the change plan with
+its connection list and the RTL patch. The reviewer worked a reset of each domain alone and of
+both at every phase of a transfer, with ``clk_adc`` running and stopped at each phase, a
+timed-out request followed by a reset of ``clk_apb``, back-to-back transfers at both periods of
+``clk_adc``, the reset values and first cycles after each reset, glitches on the new crossing,
+the algebra and reset folding of every spare cell, the scan changes, the crossing's constraint and
+the interface statements. Every case but those in rows C1 to C5 was found sound; C4 was shown to
+be no fault of the change as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``clk_adc`` stops after its synchronizer first shows request A and before it accepts it,
+       so ``held_q`` is still low. ``clk_apb`` is reset, the slave raises B, and ``clk_adc``
+       restarts less than about two of its cycles from B's rise: the stale request is accepted
+       with the reset request word (a read of ``ID``) and never seen low, and B ends without
+       PSLVERR with ``ID``'s data.
+     - medium
+     - None in metal: closing it needs the request and its 33-flop word to survive a reset of
+       ``clk_apb``, or an acceptance that can tell a fresh sample after a restart. Stated as the
+       one case left in the interface ("Reset of one domain") and in the plan.
+     - Not covered by a test; the bench run ``apb_reset_stopped`` covers every stop after
+       acceptance.
+   * - C2
+     - A transfer that the held level releases late raises its request a cycle or two before its
+       timeout, ends with PSLVERR and is still performed later, while the interface row read as
+       "not performed".
+     - low
+     - The interface row says that such a transfer is performed later, as a timed-out write.
+     - Bench run ``adc_stop`` (timed-out writes performed on restart).
+   * - C3
+     - The plan gave "two ``clk_apb`` edges after the release" for the levels to read true; it is
+       the fourth edge.
+     - low
+     - Plan corrected; the interface's rule on the third rising edge holds.
+     - Bench runs ``apb_reset`` and ``apb_reset_stopped``.
+   * - C4
+     - The plan named no list of used spares, no digest of release 1.5 and no frozen start, so
+       the spare check would fail on the used spares.
+     - low
+     - No fault as built: the spare check reads ``cdc/change.csv``, the digest is release 1.5's
+       ``flow/low_base.txt`` and the configuration freezes release 1.5's DEF. The plan now
+       names them.
+     - ``make cdc-check-plan``, ``make cdc-check-base``, sign-off ``frozen``.
+   * - C5
+     - Nothing held M1, M6, M7, V5 and V6, so a touched net rerouted there would change more
+       masks than the eight counted.
+     - low
+     - The sign-off holds V0, V5, M6, V6 and M7 with the grid's layers, and the mask list shows
+       them and M1 equal to release 1.5's. M1 is not held, since each new pin via puts its
+       enclosure on the pin's M1 shape.
+     - Sign-off ``frozen``; ``kokyu_lin_masks.txt``.

@@ -128,11 +128,11 @@ it.
   Release                     Period    Input budget  Wire   Setup  Bound
   ==========================  ========  ============  =====  =====  =====
   1.0, 1.1                    888.8 ps  444 ps        24 ps  14 ps  850 ps
-  4.8 GS/s grade, 1.5         833.3 ps  416.65 ps     24 ps  14 ps  795 ps
+  4.8 GS/s grade, 1.5, 1.6    833.3 ps  416.65 ps     24 ps  14 ps  795 ps
   ==========================  ========  ============  =====  =====  =====
 
   The grade's wire (24.2 ps, one input buffer) and setup (14.0 ps) are from release 1.5's
-  routed layout at SS. For the delivered grade::
+  routed layout at SS, which release 1.6 keeps. For the delivered grade::
 
       set_max_delay 795 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_pins {*/rst_adc_n}]
 
@@ -339,10 +339,45 @@ Base for later metal changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.5 on, a metal-only change starts from release 1.5's routed layout, not from
-1.3's: its 1,794 spares in 138 groups are unused and placed by release 1.3's plan, with the same
-mix and reach (spare plan, and "Later metal-only changes" above). Such a change takes release
-1.5's routed DEF as its frozen start and the digest of its placement and supply wiring, which
-``scripts/base_digest.py`` writes from the release run's DEF.
+1.3's: its 1,794 spares in 138 groups are placed by release 1.3's plan, with the same mix and
+reach (spare plan, and "Later metal-only changes" above). Such a change takes the routed DEF of
+the release that it changes as its frozen start and the digest of release 1.5's placement and
+supply wiring, which ``scripts/base_digest.py`` writes from the release run's DEF. Release 1.6
+is the first: it uses 7 spares, and a change on 1.6 has the other 1,787.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the APB crossing mended in metal alone (KOKYU-LIN release 1.6
+change plan): after a reset of ``clk_apb`` the slave raises no request while the ``clk_adc`` side
+still holds a command, so an acknowledge is only taken for the request that it answers.
+``make cdc-handoff`` builds its hand-off set into ``build/cdc/handoff/``, with the same files as
+above and ``kokyu_lin_masks.txt``, the list of masks that differ from 1.5's.
+
+Firmware
+~~~~~~~~
+
+No register, field or reset value changes, and ``ID`` stays. A transfer behaves as in 1.5 except
+after a reset of ``clk_apb`` while ``clk_adc`` is stopped with a command taken: transfers then end
+with PSLVERR after the timeout until ``clk_adc`` restarts and the command is done, and are not
+performed (interface, "Requests that meet"). In 1.5 the first of them could end without error
+and take the old command's response.
+
+Chip
+~~~~
+
+- Masks. The base layers, M1, M6, M7 and the grid's M8, M9, V7 and V8 are release 1.5's. M2 to
+  M5 and V1 to V4 are new, eight masks in all. Placement, cells, pins, the LEF abstract, the
+  pin-order file and the supply pins are 1.5's, so the chip's floorplan and routing do not
+  change.
+- Constraints. The crossings file has one more bound, for the new synchronizer, and names its
+  first stage by its instance (``spare_g006_flop_0``). The chip takes the hand-off copy.
+- Views. The clock tree is 1.5's, with three leaves rerouted; the netlist, parasitics and timing
+  models are new, and the chip retimes with them.
+- Scan. Chain 0 is two flops shorter (1,088) and the ``clk_apb`` chain one longer (83), so the
+  test program takes 1.6's chains, and shift and capture patterns are made again.
+- Power and IR. Three spare flops now toggle with the handshake, and two of them run on
+  ``clk_apb``; the figures are in the release note.
 
 What rests on estimates
 -----------------------

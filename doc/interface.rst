@@ -220,6 +220,17 @@ Access while ``clk_adc`` is stopped             PSLVERR after the 64-cycle timeo
                                                 is performed if ``clk_adc`` restarts while its
                                                 request is still raised, and not otherwise;
                                                 firmware rereads.
+Reset of ``clk_apb`` while ``clk_adc`` is       A request that the ``clk_adc`` side had taken
+stopped                                         is performed when ``clk_adc`` restarts. Until
+                                                its acknowledge has fallen, no request is
+                                                raised, and a transfer ends with PSLVERR
+                                                after the timeout and is not performed. A
+                                                transfer that is still open then raises its
+                                                request; one whose timeout comes first ends
+                                                with PSLVERR and is performed later, as a
+                                                write that timed out above. The one case
+                                                left open is at the end of "Reset of one
+                                                domain".
 ==============================================  ==============================================
 
 Reset of one domain
@@ -238,12 +249,21 @@ request low, so a request raised before the reset is never performed twice.
 ``apb_presetn`` low resets the APB slave and its side of the crossing. Its two synchronizer
 flops delay this by two ``clk_apb`` edges, so from the third edge after ``apb_presetn`` falls
 ``apb_pready`` and ``apb_pslverr`` are low until it rises again. The ``clk_adc`` side completes a
-request that it had already taken, and the slave, after its reset, waits until it sees the
-acknowledge low before it raises a new request.
+request that it had already taken, also when ``clk_adc`` stops before the acknowledge and
+starts again later. The ``clk_adc`` side also sends a level into ``clk_apb`` that is high from
+the acceptance of a request until its acknowledge falls, and the slave, after its reset, raises
+no request until it sees both that level and the acknowledge low, so the acknowledge of a
+command taken before the reset is never taken for a later request. One case is not covered: if
+``clk_adc`` stops after the edge at which it first sees a request and before the edge that
+accepts it, ``clk_apb`` is reset, and ``clk_adc`` restarts within about two of its cycles of the
+rise of the next request, the ``clk_adc`` side may accept the request word as the reset left it
+(a read of ``ID``). The next transfer then ends without PSLVERR with that read's data, and is not
+performed.
 
 After either reset rises, a transfer whose setup phase begins after the third rising edge of
-``clk_apb`` that follows the release is performed normally. One that begins earlier may still
-see the reset through its synchronizer, and then ends with PSLVERR and writes nothing.
+``clk_apb`` that follows the release is performed normally while ``clk_adc`` runs (a stopped
+``clk_adc`` is in "Requests that meet"). One that begins earlier may still see the reset through
+its synchronizer, and then ends with PSLVERR and writes nothing.
 
 Minimum widths: ``rst_adc_n`` low for 4 ``clk_apb`` cycles and 4 ``clk_adc`` cycles;
 ``apb_presetn`` low for 2 ``clk_apb`` cycles. Release both synchronously to their clock; the

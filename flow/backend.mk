@@ -79,7 +79,7 @@ $(BACK_DIR)/6_final.gds $(BACK_DIR)/$(DESIGN_NAME).png &: $(BACK_DIR)/6_gds.inpu
 # Every view that chip integration takes, in one folder. Parasitics and the constraints of both
 # modes are written first, one corner a session, and each timing model is then written from
 # that corner's constraints without set_driving_cell.
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(or $(CONSTRAINTS_DIR),constraints)/$(DESIGN_NAME)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

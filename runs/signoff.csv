@@ -15,6 +15,23 @@ kokyu_lin,setup_slack_ns,0.024764
 kokyu_lin,synth_cells,49751
 kokyu_lin,timed_endpoints,34362
 kokyu_lin,wire_length_um,325880
+kokyu_lin_cdc,bench_cycles,24491
+kokyu_lin_cdc,bench_latency_cycles,13
+kokyu_lin_cdc,bench_samples_per_cycle,4
+kokyu_lin_cdc,cell_area_um2,9083.47
+kokyu_lin_cdc,cell_power_mw,35.8043
+kokyu_lin_cdc,core_area_um2,20232.4
+kokyu_lin_cdc,die_area_um2,20301
+kokyu_lin_cdc,excepted_endpoints,280
+kokyu_lin_cdc,exceptions,14
+kokyu_lin_cdc,hold_slack_ns,0.009414
+kokyu_lin_cdc,max_delays_ns,10.8333
+kokyu_lin_cdc,period_ns,0.8333
+kokyu_lin_cdc,power_mw,52.3199
+kokyu_lin_cdc,setup_slack_ns,0.021286
+kokyu_lin_cdc,synth_cells,52160
+kokyu_lin_cdc,timed_endpoints,35950
+kokyu_lin_cdc,wire_length_um,371957
 kokyu_lin_eco,bench_cycles,24916
 kokyu_lin_eco,bench_latency_cycles,13
 kokyu_lin_eco,bench_samples_per_cycle,4

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--connections", required=True, help="resolved connections to write")
     parser.add_argument("--report", required=True, help="spares used, with their distances")
     parser.add_argument("--table", help="the same as a reStructuredText table for the change plan")
+    parser.add_argument("--made-by", default="make metal-plan", help="the target named in the table's header")
     arguments = parser.parse_args()
 
     cells, net_of, pins_of = read_def(arguments.start)
@@ -117,8 +118,8 @@ def main():
                 failures.append(f"line {line}: only a spare input is tied")
                 continue
             net = f"spare_g{spare.group(1)}_low"
-            if net_of.get((instance, pin)) != net:
-                failures.append(f"line {line}: {instance} {pin} is not on its group's tie net")
+            if net not in pins_of:
+                failures.append(f"line {line}: {instance} has no tie net {net}")
         else:
             failures.append(f"line {line}: unknown connection {connection}")
             continue
@@ -141,8 +142,8 @@ def main():
     with open(arguments.connections, "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "pin", "net"])
-        for instance, pin, net, _, _ in resolved:
-            if not net.startswith("spare_g") or not net.endswith("_low") or pin in OUTPUT_PINS:
+        for instance, pin, net, name, _ in resolved:
+            if net_of.get((name, pin)) != net or pin in OUTPUT_PINS:
                 writer.writerow([instance, pin, net])
 
     # Each used spare is measured to the nearest function cell that it joins, directly or, for a
@@ -183,14 +184,15 @@ def main():
         table = [(f"``{row[0]}``",) + row[1:] for row in table]
         widths = [max(len(head), *(len(row[i]) for row in table)) for i, head in enumerate(heads)]
         rule = "  ".join("=" * width for width in widths)
-        lines = [".. Written by scripts/metal_plan.py (make metal-plan); do not edit.", "", rule,
+        lines = [f".. Written by scripts/metal_plan.py ({arguments.made_by}); do not edit.", "", rule,
                  "  ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
         lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
         lines += [rule, ""]
         with open(arguments.table, "w") as handle:
             handle.write("\n".join(lines))
+    new_nets = {row["connection"].partition(":")[2] for row in rows if row["connection"].startswith("new:")}
     print(f"metal_plan: {len(used)} spares in {len({SPARE.match(s).group(1) for s in used})} groups, "
-          f"{len({r[2] for r in resolved})} nets, {sum(1 for r in resolved if r[2].startswith('metal_'))} "
+          f"{len({r[2] for r in resolved})} nets, {sum(1 for r in resolved if r[2] in new_nets)} "
           f"pins on new nets")
 
 

@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""The grade's synthesized netlist with the metal-only change applied as the layout applies it:
+"""The start's synthesized netlist with the metal-only change applied as the layout applies it:
 every pin of the change list joined to the same nets, found by the same pin queries, with the
-spare cells as new instances of their kinds and tied inputs on constant 0."""
+spare cells as new instances of their kinds and tied inputs on constant 0. The synthesized
+netlist has no scan, so rows for scan inputs are left out, and a spare flop is clocked by
+clk_adc unless the change moves its clock pin."""
 import argparse
 import csv
 import re
 import sys
 
 SPARE = re.compile(r"spare_g(\d{3})_([a-z0-9_]+?)_(\d+)$")
+SCAN_PINS = {"SI", "SE"}
 INSTANCE = re.compile(r"^(\s*)(\w+)\s+(\\\S+ |\w+)\s*\((.*?)\);", re.M | re.S)
 
 
@@ -58,6 +61,8 @@ def main():
     reset_low = None
     for row in rows:
         instance, pin, connection = row["instance"], row["pin"], row["connection"]
+        if pin in SCAN_PINS:
+            continue
         kind, _, argument = connection.partition(":")
         if kind == "new":
             net = escaped(argument)
@@ -94,7 +99,9 @@ def main():
     text = "".join(pieces)
 
     # the spare cells and the reset's inverse, before the module's end
-    wires = sorted({net for _, pins in added.values() for net in pins.values() if net.startswith("metal_")})
+    new_nets = {escaped(row["connection"].partition(":")[2]) for row in rows
+                if row["connection"].startswith("new:") and row["pin"] not in SCAN_PINS}
+    wires = sorted({net for _, pins in added.values() for net in pins.values() if net.startswith("metal_")} | new_nets)
     lines = [f"  wire {net};" for net in wires]
     if reset_low is not None:
         lines += ["  wire metal_reset_n;",
@@ -102,9 +109,9 @@ def main():
     for instance, (cell, pins) in sorted(added.items()):
         body = ", ".join(f".{pin}({spaced(net)})" for pin, net in pins.items())
         if cell.startswith("SDFH"):
-            body += ", .SE(1'b0), .SI(1'b0), .CLK(clk_adc)"
+            if "CLK" not in pins:
+                body += ", .CLK(clk_adc)"
             cell = "DFFHQNx1_ASAP7_75t_L"
-            body = body.replace(", .SE(1'b0), .SI(1'b0)", "")
         lines.append(f"  {cell} {instance} ({body});")
     end = text.rindex("endmodule")
     text = text[:end] + "\n".join(lines) + "\n" + text[end:]

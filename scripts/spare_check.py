@@ -561,8 +561,17 @@ def check_flops(layout, cells, failures, used=()):
                 failures.append(("flop", f"{name} {pin} is not connected"))
 
         # CLOCK, SCAN ENABLE AND SCAN INPUT SOURCES
+        # A change may move a used flop onto the clk_apb tree, and may take it out of the chains
+        # with its scan input on the group's tie, as the design's synchronizer first stages are.
+        change = used[name] if name in used else {}
+        clocks = ("clk_adc", "clk_apb") if "CLK" in change else ("clk_adc",)
+        unchained = change.get("SI") == "tie"
+        if unchained:
+            if not tie_driven(layout, cells, nets["SI"]):
+                failures.append(("flop", f"{name} SI should be tied, but is on net {nets['SI']}"))
         rules = (
-            ("CLK", CLOCK_PASSES, lambda instance, pin: instance is None and pin == "clk_adc", "port clk_adc"),
+            ("CLK", CLOCK_PASSES, lambda instance, pin: instance is None and pin in clocks,
+             " or ".join(f"port {clock}" for clock in clocks)),
             ("SE", ENABLE_PASSES, lambda instance, pin: instance is None and pin == "scan_en", "port scan_en"),
             ("SI", SCAN_PASSES,
              lambda instance, pin: (instance is None and pin.startswith("scan_in"))
@@ -570,7 +579,7 @@ def check_flops(layout, cells, failures, used=()):
              "the QN of another scan flop or a scan_in port"),
         )
         for pin, passes, accept, goal in rules:
-            if nets[pin] is None:
+            if nets[pin] is None or (pin == "SI" and unchained):
                 continue
             source, refused = layout.trace_back(nets[pin], passes, accept)
             if refused:
@@ -588,8 +597,8 @@ def check_flops(layout, cells, failures, used=()):
                 continue
             else:
                 failures.append(("flop", f"{name} QN reaches {layout.describe(instance, pin)}, not a scan input"))
-        if scans != 1:
-            failures.append(("flop", f"{name} QN reaches {scans} scan inputs, not exactly one"))
+        if scans != (0 if unchained else 1):
+            failures.append(("flop", f"{name} QN reaches {scans} scan inputs, not {'none' if unchained else 'exactly one'}"))
 
 
 def check_function(layout, cells, failures, used=()):

@@ -3,15 +3,15 @@ import os
 import re
 import sys
 
-SPARE_PIN = ("spare_g063_oa21_0", "B")
+SPARE_PIN = "spare_g063_oa21_0/B"
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: metal_tie_back.py FINAL.def")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: metal_tie_back.py FINAL.def [SPARE/PIN]")
     path = sys.argv[1]
     text = open(path).read()
-    instance, pin = SPARE_PIN
+    instance, pin = (sys.argv[2] if len(sys.argv) == 3 else SPARE_PIN).rsplit("/", 1)
     tie = f"spare_g{instance[7:10]}_low"
 
     # PIN OFF ITS NET
