@@ -38,6 +38,9 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 28   release run, all but 1.4  1.5 power   +21.3   0     +9.4      0         0                20,301    ``28_release_1_5.rst``
 29   release sign-off of 1.4   1.4 metal   +19.1   0     +9.1      0         0                20,301    ``29_release_1_4.rst``
 30   release run, 1.0 to 1.5   1.5 power   +21.3   0     +9.4      0         0                20,301    ``30_release_run.rst``
+31   whole sign-off, frozen    1.6 metal   +21.3   0     +9.4      0         0, router        20,301    ``31_cdc_change.rst``
+32   frozen check, PASS        1.6 metal   \-      \-    \-        \-        \-               \-        ``31_cdc_change.rst``
+33   release run, 1.0 to 1.6   1.6 metal   +21.3   0     +9.4      0         0                20,301    ``33_release_run.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -47,14 +50,17 @@ violation. Run 16's figures are the 4.8 GS/s grade's, run 20's are release 1.3's
 release 1.4's sign-off for want of its sources and record, and run 24 repeated that sign-off
 alone on run 23's build. Run 28's figures are release 1.5's; its record says which releases it
 signed off, and run 29 signed off release 1.4, which run 28 had left out. Run 30 signed off
-all six in one ``make signoff``, with release 1.5's figures in its row. Run 21's figures
+all six in one ``make signoff``, with release 1.5's figures in its row. Run 31 failed only the
+layer hold of M1, which the configuration then dropped, and run 32 checked the hold alone; run
+33 signed off all seven, with release 1.6's figures in its row. Run 21's figures
 are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
 (``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``), run 19 for release
-1.3 with spare cells (``kokyu_lin_spare``), run 22 for release 1.4 (``kokyu_lin_metal``) and
-run 27 for release 1.5 (``kokyu_lin_low``). ``kokyu_lin.png`` is run 10's routed layout from
-``make picture``, ``kokyu_lin_eco.png`` run 12's, ``kokyu_lin_fast.png`` run 15's,
-``kokyu_lin_spare.png`` run 19's, ``kokyu_lin_metal.png`` run 22's and ``kokyu_lin_low.png``
-run 26's layout e, which run 27 signed off, each scaled to 360 pixels wide.
+1.3 with spare cells (``kokyu_lin_spare``), run 22 for release 1.4 (``kokyu_lin_metal``), run
+27 for release 1.5 (``kokyu_lin_low``) and run 31 for release 1.6 (``kokyu_lin_cdc``).
+``kokyu_lin.png`` is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run
+12's, ``kokyu_lin_fast.png`` run 15's, ``kokyu_lin_spare.png`` run 19's, ``kokyu_lin_metal.png``
+run 22's, ``kokyu_lin_low.png`` run 26's layout e, which run 27 signed off, and
+``kokyu_lin_cdc.png`` run 31's, each scaled to 360 pixels wide.
