@@ -155,7 +155,8 @@ committing again.
 ``G1`` and ``GD`` straddle a set cycle gives a difference one step off, which the loop then keeps.
 Firmware therefore reads ``G1``, ``GD`` and ``A3`` of one block: it polls ``BLOCK_CNT`` until it
 moves, reads the three, and repeats if ``BLOCK_CNT`` has moved again. The first read then comes
-after that block's set cycle, and with ``B`` of 9 or more the readback completes. Each of the
+after that block's set cycle. The readback completes only when a block is longer than four
+transfers, as for the correlator sums (interface description, "Correlator sums"). Each of the
 readbacks whose mean is committed is taken this way.
 
 Release 1.1

@@ -140,7 +140,8 @@ Offset  Name             Content
 ``pos`` 16 of the next block. Two reads of one sum can straddle a block end, so firmware reads
 ``BLOCK_CNT`` before and after and repeats if it moved. Each transfer crosses into ``clk_adc``
 and back and waits three ``clk_apb`` cycles (APB behaviour, step 3), so the four transfers take
-more than 400 ``clk_adc`` cycles, and this readout completes only with ``B`` of 9 or more.
+about 36 ``clk_apb`` cycles. The readout completes only when a block is longer than that, which
+with ``clk_apb`` at 10 ns needs ``B`` of 9 or more, and at 20 ns ``B`` of 10 or more.
 
 Capture window
 ~~~~~~~~~~~~~~
