@@ -8,6 +8,15 @@ file mkdir [file dirname $output]
 # cell, and only the nets whose pins change are routed.
 read_db $::env(BACK_INPUT)
 set block [ord::get_db_block]
+
+# A change may keep its wires below the design's top signal layer, so that the masks above stay
+# those of the start.
+set top_layer M7
+if {[info exists ::env(METAL_TOP_LAYER)]} {
+  set top_layer $::env(METAL_TOP_LAYER)
+  set signal_layers M2-$top_layer
+  set clock_layers M4-$top_layer
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.20
 set_global_routing_layer_adjustment M3 0.05
@@ -106,7 +115,7 @@ foreach net [$block getNets] {
 
 # ROUTE
 global_route -end_incremental
-detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $reports.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 puts "router violations: [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports.drc.rpt]]]]"
 foreach {net type} $held { $net setWireType $type }
 

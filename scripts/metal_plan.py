@@ -101,6 +101,12 @@ def main():
             if net is None:
                 failures.append(f"line {line}: {argument} is on no net")
                 continue
+        elif kind == "reset_low" and argument:
+            source, source_pin = argument.rsplit("/", 1)
+            net = net_of.get((source, source_pin))
+            if net is None or reset.get(net) != 1:
+                failures.append(f"line {line}: {argument} is on no active-low net of the reset tree")
+                continue
         elif kind == "reset_low":
             x, y = cells[instance][2:]
             candidates = []

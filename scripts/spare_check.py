@@ -402,20 +402,24 @@ class Layout:
         return loads
 
 
-def read_used(path, failures):
-    """Spares that a metal-only change joined to the logic, and the pins it left tied."""
+def read_used(paths, failures):
+    """Spares that metal-only changes joined to the logic, and the pins they left tied. A later
+    change's row for a pin replaces an earlier one's."""
     used = {}
-    with open(path, newline="") as handle:
-        reader = csv.DictReader(handle)
-        if reader.fieldnames is None or not {"instance", "pin", "connection"} <= set(reader.fieldnames):
-            raise CannotCheck(f"{path} needs the columns instance, pin and connection")
-        for row in reader:
-            if not SPARE.fullmatch(row["instance"]):
-                continue
-            pins = used.setdefault(row["instance"], {})
-            pins[row["pin"]] = row["connection"]
-    if not used:
-        raise CannotCheck(f"{path} lists no spare cell")
+    for path in paths:
+        found = 0
+        with open(path, newline="") as handle:
+            reader = csv.DictReader(handle)
+            if reader.fieldnames is None or not {"instance", "pin", "connection"} <= set(reader.fieldnames):
+                raise CannotCheck(f"{path} needs the columns instance, pin and connection")
+            for row in reader:
+                if not SPARE.fullmatch(row["instance"]):
+                    continue
+                pins = used.setdefault(row["instance"], {})
+                pins[row["pin"]] = row["connection"]
+                found += 1
+        if not found:
+            raise CannotCheck(f"{path} lists no spare cell")
     return used
 
 
@@ -791,7 +795,7 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--used", help="connections of a metal-only change, naming the spares it used")
+    parser.add_argument("--used", nargs="+", help="connections of metal-only changes, in order, naming the spares they used")
     arguments = parser.parse_args()
     try:
         failures, mix, groups, limit, counts, complete, by_kind, measured, sampled, used_kinds = check(arguments)
