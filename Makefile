@@ -88,18 +88,18 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: function eco-function ci-flow cdc-function low-ci-flow
+ci: function eco-function ci-flow request-function low-ci-flow
 
 # SIGN-OFF
 # The whole run judges the routed layout; the project's own checks follow it, and both run
 # even when the other fails, so that every miss is seen. Release 1.0 is signed off first, then
 # the ECO of release 1.1 on its database, then the 4.8 GS/s grade, its layout with spare cells,
-# the metal-only change on that layout, the grade laid out again at lower power and the
-# metal-only mend of the APB crossing on that layout.
+# the metal-only change on that layout, the grade laid out again at lower power, and the two
+# metal-only mends of the APB crossing on that layout.
 SIGNOFF_OPTIONS ?=
 
 signoff: backend handoff eco-handoff fast-handoff spare-handoff metal-handoff low-handoff low-sources cdc-handoff \
-	cdc-sources
+	cdc-sources request-handoff request-sources
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS); status=$$?; $(MAKE) -k checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_ECO_OPTIONS) || status=1; $(MAKE) -k eco-checks || status=1; \
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FAST_OPTIONS) || status=1; $(MAKE) -k fast-checks || status=1; \
@@ -107,6 +107,7 @@ signoff: backend handoff eco-handoff fast-handoff spare-handoff metal-handoff lo
 	signoff run $(METAL_CONFIG) $(SIGNOFF_METAL_OPTIONS) || status=1; $(MAKE) -k metal-checks || status=1; \
 	signoff run $(LOW_CONFIG) $(SIGNOFF_LOW_OPTIONS) || status=1; $(MAKE) -k low-checks || status=1; \
 	signoff run $(CDC_CONFIG) $(SIGNOFF_CDC_OPTIONS) || status=1; $(MAKE) -k cdc-checks || status=1; \
+	signoff run $(REQUEST_CONFIG) $(SIGNOFF_REQUEST_OPTIONS) || status=1; $(MAKE) -k request-checks || status=1; \
 	exit $$status
 
 clean-flow:
@@ -122,3 +123,4 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/low.mk
 include flow/cdc.mk
+include flow/request.mk

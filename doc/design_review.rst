@@ -683,11 +683,9 @@ be no fault of the change as built.
        with the reset request word (a read of ``ID``) and never seen low, and B ends without
        PSLVERR with ``ID``'s data.
      - medium
-     - None in metal: closing it needs the request and its 33-flop word to survive a reset of
-       ``clk_apb``, or an acceptance that can tell a fresh sample after a restart. Stated as the
-       one case left in the interface ("Reset of one domain") and in the plan.
-     - Not covered by a test; the bench run ``apb_reset_stopped`` covers every stop after
-       acceptance.
+     - Closed in release 1.7: three agreeing samples, ``held_q`` over the synchronized request
+       and the live flag of the request word (section below).
+     - Bench run ``apb_reset_dropped``.
    * - C2
      - A transfer that the held level releases late raises its request a cycle or two before its
        timeout, ends with PSLVERR and is still performed later, while the interface row read as
@@ -717,3 +715,77 @@ be no fault of the change as built.
        them and M1 equal to release 1.5's. M1 is not held, since each new pin via puts its
        enclosure on the pin's M1 shape.
      - Sign-off ``frozen``; ``kokyu_lin_masks.txt``.
+
+APB request change of release 1.7
+---------------------------------
+
+The change plan of release 1.7 was reviewed before its sign-off, by a reviewer who had only the
+requirements, the interface description, the specification, the change plan with its spare
+table and connection list, the RTL patch, release 1.6's RTL and gates around the crossing, and
+the new constraint. The reviewer worked a reset of ``clk_apb`` at every phase of a transfer with
+``clk_adc`` running, ``clk_adc`` stopped at each edge from before a request to after its
+acknowledge with a reset of ``clk_apb`` and a restart at every half period around the next
+transfer (in RTL simulation as well as by hand), timed-out requests, resets of ``clk_adc`` alone
+and with ``clk_apb``'s, transfer lengths, reset values, metastability at every new read of an
+unsynchronized level, the algebra, polarity, reset folding, clocks and scan of every spare cell,
+and the interface statements. Rows Q1 to Q6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The spare AO21 that adds the synchronized request to ``held_q`` took ``req_seen``, which
+       is 1 in reset, while the RTL reset ``held_q`` to 0: in a reset of ``clk_adc`` the layout's
+       ``held_q`` reads 1 and the RTL's 0, so the equivalence proof would fail.
+     - high
+     - The AO21 takes ``req_seen | rst`` (the NAND2 that feeds ``seen_q[0]``), and the RTL resets
+       ``held_q`` to 1, the busy value, like the synchronizers.
+     - Equivalence proof of the final netlist (``make request-equiv``, sign-off ``equiv``).
+   * - Q2
+     - Release 1.6 and the first form of the change: ``clk_adc`` stops while in reset and
+       ``rst_adc_n`` rises. ``held_q`` is 0, the slave raises a request that times out and
+       stays raised, and after the restart the ``clk_adc`` side never sees it low, so it is
+       never taken and every transfer ends with PSLVERR until a reset of ``clk_apb``.
+     - medium
+     - Q1's fix: ``held_q`` is high in reset, so no request is raised until ``clk_adc`` runs and
+       the old level has been seen low.
+     - The reviewer's RTL simulation; no bench run stops ``clk_adc`` inside its reset.
+   * - Q3
+     - The live flag reaches the acceptance without a synchronizer. A restart of ``clk_adc`` that
+       puts an accepting edge within the setup and hold window of the ``clk_apb`` edge that
+       clears the flag, after a stop with a request on its way in, can leave ``busy_q`` set
+       without the command issued, or take a command with mixed bits, since the request word
+       is reset at the same edge.
+     - medium
+     - None in metal: it needs the flag to have one reader with the command issued an edge
+       later. Stated in the interface ("Reset of one domain") and the change plan. Release 1.6
+       had the same window for the request word.
+     - Not covered by a test; metastability is not simulated.
+   * - Q4
+     - ``held_q`` rises one edge after the synchronizer shows a request, so with the request in
+       the synchronizer alone the slave raises the next request after its reset. Behaviour is
+       correct, but the plan, the interface and the specification said otherwise.
+     - low
+     - The three documents state the edge after, and the plan's table splits its rows at
+       ``seen_q[0]``.
+     - Bench run ``apb_reset_dropped`` (stops 1 and 2).
+   * - Q5
+     - A read of the capture window acknowledges two ``clk_adc`` edges later. At 888.8 ps its
+       worst phase leaves 0.22 ns before the ``clk_apb`` edge that samples it, less than the
+       crossing's own delays, so in silicon it can take 8 wait states.
+     - low
+     - Stated in the change plan and release note; at the grade's 833.3 ps the margin is
+       0.84 ns.
+     - ``make request-waits`` (RTL, both periods, 20 phases).
+   * - Q6
+     - The plan said that the new ``clk_adc`` flops keep their scan inputs, while the change
+       moves the scan input of ``seen_q[0]`` onto the live flag's former one.
+     - low
+     - Plan corrected.
+     - ``make request-check-scan`` traces the chains.

@@ -380,6 +380,43 @@ Chip
 - Power and IR. Three spare flops now toggle with the handshake, and two of them run on
   ``clk_apb``; the figures are in the release note.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the APB request crossing mended in metal alone (KOKYU-LIN
+release 1.7 change plan): the ``clk_adc`` side never takes a request that a reset of ``clk_apb``
+dropped before it was taken, and an acknowledge is only taken for the request that it answers,
+also when ``clk_adc`` stops and restarts around the reset. ``make request-handoff`` builds its
+hand-off set into ``build/request/handoff/``, with the same files as above and
+``kokyu_lin_masks.txt``, the list of masks that differ from 1.6's.
+
+Firmware
+~~~~~~~~
+
+No register, field or reset value changes, and ``ID`` stays. A transfer behaves as in 1.6 except
+after a reset of ``clk_apb`` while ``clk_adc`` is stopped with a request in its synchronizer:
+transfers then end with PSLVERR after the timeout until ``clk_adc`` restarts, or are performed
+normally after the restart, and the old request is never performed (interface, "Requests that
+meet"). In 1.6 the first of them could end without error with the data of a read of ``ID``. A
+read of the capture window may take 8 wait states instead of 7 with ``clk_adc`` at 888.8 ps.
+
+Chip
+~~~~
+
+- Masks. The base layers, M1, M6, M7 and the grid's M8, M9, V7 and V8 are release 1.6's. M2 to
+  M5 and V1 to V4 are new, eight masks in all. Placement, cells, pins, the LEF abstract, the
+  pin-order file and the supply pins are 1.6's, so the chip's floorplan and routing do not
+  change.
+- Constraints. The crossings file has one more bound, for the live flag's path into
+  ``clk_adc``, and names the flag by its instance (``spare_g008_flop_0``). The chip takes the
+  hand-off copy.
+- Views. The clock tree is 1.6's, with two leaves rerouted; the netlist, parasitics and timing
+  models are new, and the chip retimes with them.
+- Scan. Chain 0 is one flop shorter (1,087) and the ``clk_apb`` chain one longer (84), so the
+  test program takes 1.7's chains, and shift and capture patterns are made again.
+- Power and IR. The three flops were clocked as spares before; they now toggle with each
+  request, and one of them moved onto ``clk_apb``. The figures are in the release note.
+
 What rests on estimates
 -----------------------
 

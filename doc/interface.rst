@@ -222,16 +222,16 @@ Access while ``clk_adc`` is stopped             PSLVERR after the 64-cycle timeo
                                                 request is still raised, and not otherwise;
                                                 firmware rereads.
 Reset of ``clk_apb`` while ``clk_adc`` is       A request that the ``clk_adc`` side had taken
-stopped                                         is performed when ``clk_adc`` restarts. Until
-                                                its acknowledge has fallen, no request is
-                                                raised, and a transfer ends with PSLVERR
+stopped                                         is performed when ``clk_adc`` restarts, and one
+                                                that it had not taken is never performed.
+                                                If the level below was high, no request is
+                                                raised until the ``clk_adc`` side has dropped
+                                                the old one, and a transfer ends with PSLVERR
                                                 after the timeout and is not performed. A
                                                 transfer that is still open then raises its
                                                 request; one whose timeout comes first ends
                                                 with PSLVERR and is performed later, as a
-                                                write that timed out above. The one case
-                                                left open is at the end of "Reset of one
-                                                domain".
+                                                write that timed out above.
 ==============================================  ==============================================
 
 Reset of one domain
@@ -251,15 +251,18 @@ request low, so a request raised before the reset is never performed twice.
 flops delay this by two ``clk_apb`` edges, so from the third edge after ``apb_presetn`` falls
 ``apb_pready`` and ``apb_pslverr`` are low until it rises again. The ``clk_adc`` side completes a
 request that it had already taken, also when ``clk_adc`` stops before the acknowledge and
-starts again later. The ``clk_adc`` side also sends a level into ``clk_apb`` that is high from
-the acceptance of a request until its acknowledge falls, and the slave, after its reset, raises
-no request until it sees both that level and the acknowledge low, so the acknowledge of a
-command taken before the reset is never taken for a later request. One case is not covered: if
-``clk_adc`` stops after the edge at which it first sees a request and before the edge that
-accepts it, ``clk_apb`` is reset, and ``clk_adc`` restarts within about two of its cycles of the
-rise of the next request, the ``clk_adc`` side may accept the request word as the reset left it
-(a read of ``ID``). The next transfer then ends without PSLVERR with that read's data, and is not
-performed.
+starts again later. It takes a request only when three successive samples of the request agree
+and the slave has written a request word since its own reset, so a request that the reset
+dropped before it was taken is never performed, in any order of a stop of ``clk_adc``, the
+reset and the restart. The ``clk_adc`` side also sends a level into ``clk_apb`` that is high
+from the ``clk_adc`` edge after its synchronizer shows a request until the acknowledge falls,
+and during its own reset. The slave, after its reset, raises no request until it sees both
+that level and the acknowledge low, so the acknowledge of a command taken before the reset is
+never taken for a later request. One coincidence is not covered: if ``clk_adc`` restarts after
+a stop so that one of its edges falls within a flip-flop's setup and hold window of the
+``clk_apb`` edge at which the reset clears the request word, the ``clk_adc`` side may take a
+command with mixed bits, or stay busy until ``rst_adc_n`` is asserted, with every transfer
+meanwhile ending with PSLVERR.
 
 After either reset rises, a transfer whose setup phase begins after the third rising edge of
 ``clk_apb`` that follows the release is performed normally while ``clk_adc`` runs (a stopped

@@ -508,11 +508,13 @@ A reset of ``clk_adc`` alone:
 A reset of ``clk_apb`` alone resets the APB slave and its side of the crossing. The sample path
 and the registers keep running. A request that the ``clk_adc`` side had already taken is
 completed there; the ``clk_adc`` side accepts a new request only after it has seen the
-request low. From release 1.6 the ``clk_adc`` side also sends the APB side a level that is high
-from the acceptance of a request until its acknowledge falls, and the slave raises a request
-only while that level and the acknowledge read low, so the acknowledge of a command taken
-before the reset is not taken for a later request (interface description, "Reset of one
-domain", with the one case left open).
+request low. It takes a request only when three successive samples agree and the APB side's
+request word has been written since that side's reset, so a request dropped by the reset before
+it was taken is never performed. The ``clk_adc`` side also sends the APB side a level that is
+high from the edge after its synchronizer shows a request until the acknowledge falls, and
+during its own reset. The slave raises a request only while that level and the acknowledge read
+low, so the acknowledge of a command taken before the reset is not taken for a later request
+(interface description, "Reset of one domain").
 
 Floorplan
 ---------

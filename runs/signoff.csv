@@ -97,6 +97,23 @@ kokyu_lin_metal,setup_slack_ns,0.019141
 kokyu_lin_metal,synth_cells,52075
 kokyu_lin_metal,timed_endpoints,35656
 kokyu_lin_metal,wire_length_um,345528
+kokyu_lin_request,bench_cycles,24491
+kokyu_lin_request,bench_latency_cycles,13
+kokyu_lin_request,bench_samples_per_cycle,4
+kokyu_lin_request,cell_area_um2,9083.47
+kokyu_lin_request,cell_power_mw,35.8029
+kokyu_lin_request,core_area_um2,20232.4
+kokyu_lin_request,die_area_um2,20301
+kokyu_lin_request,excepted_endpoints,296
+kokyu_lin_request,exceptions,16
+kokyu_lin_request,hold_slack_ns,0.009414
+kokyu_lin_request,max_delays_ns,10.8333
+kokyu_lin_request,period_ns,0.8333
+kokyu_lin_request,power_mw,52.3185
+kokyu_lin_request,setup_slack_ns,0.021286
+kokyu_lin_request,synth_cells,52172
+kokyu_lin_request,timed_endpoints,35956
+kokyu_lin_request,wire_length_um,372107
 kokyu_lin_spare,bench_cycles,24491
 kokyu_lin_spare,bench_latency_cycles,13
 kokyu_lin_spare,bench_samples_per_cycle,4

@@ -101,7 +101,8 @@ def main():
     # the spare cells and the reset's inverse, before the module's end
     new_nets = {escaped(row["connection"].partition(":")[2]) for row in rows
                 if row["connection"].startswith("new:") and row["pin"] not in SCAN_PINS}
-    wires = sorted({net for _, pins in added.values() for net in pins.values() if net.startswith("metal_")} | new_nets)
+    wires = sorted(({net for _, pins in added.values() for net in pins.values() if net.startswith("metal_")}
+                    | new_nets) - {"metal_reset_n"})
     lines = [f"  wire {net};" for net in wires]
     if reset_low is not None:
         lines += ["  wire metal_reset_n;",
