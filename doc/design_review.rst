@@ -755,7 +755,7 @@ and the interface statements. Rows Q1 to Q6 are its findings.
      - medium
      - Q1's fix: ``held_q`` is high in reset, so no request is raised until ``clk_adc`` runs and
        the old level has been seen low.
-     - The reviewer's RTL simulation; no bench run stops ``clk_adc`` inside its reset.
+     - Not covered by a test: no bench run stops ``clk_adc`` inside its reset.
    * - Q3
      - The live flag reaches the acceptance without a synchronizer. A restart of ``clk_adc`` that
        puts an accepting edge within the setup and hold window of the ``clk_apb`` edge that

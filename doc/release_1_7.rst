@@ -33,6 +33,15 @@ added, removed, resized or moved and at most 27 nets rerouted. Every own check o
 (``make request-checks``), with the spare check reading both changes' lists, and
 ``make request-waits`` compares the length of plain transfers with release 1.6's.
 
+Run 38 is the release sign-off, on the build of run 37, a fresh clone of release 1.7 in which
+``make signoff`` signed off releases 1.0 to 1.6 and passed the own checks of all eight. It gave
+SIGNOFF PASS with nothing open: setup +21.3 ps at SS and hold +9.4 ps at FF in ``func``, 52.3 mW in
+the workload at TT, IR drop 0.80%, 27 nets rerouted, the frozen start held, the seven planted
+faults caught and all 19 recorded figures within their band. Every own check passed, with the
+same figures as release 1.6 except the spare count (18 used, 1,776 left). The change's nets
+cross 8 of the die's 208 DRC windows, and the default draw and four further draws checked all
+eight without a violation (runs record 37).
+
 Known limits
 ------------
 
@@ -44,8 +53,9 @@ Known limits
   833.3 ps it keeps 0.84 ns before the ``clk_apb`` edge that samples it in the worst phase; at
   888.8 ps only 0.22 ns, so with the crossing's own delays such a read can take 8 wait states
   there in some phases. In the RTL every plain transfer took 7 at both periods.
-- No bench run stops ``clk_adc`` inside its own reset (design review, row Q2); the reviewer's
-  simulation covered it.
+- No bench run stops ``clk_adc`` inside its own reset (design review, row Q2). The release
+  ends the lock-up that releases 1.6 and earlier show there by ``held_q``'s reset value alone,
+  and no test has run that case.
 - The bench run ``apb_reset_dropped`` places each restart an eighth of a cycle off the
   half-cycle grid, at one phase of the two clocks, with one reset width and one idle gap. At
   stops 3 and 4 release 1.6 had already taken the G2 command, so those points fail there for

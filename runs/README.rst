@@ -41,6 +41,11 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 31   whole sign-off, frozen    1.6 metal   +21.3   0     +9.4      0         0, router        20,301    ``31_cdc_change.rst``
 32   frozen check, PASS        1.6 metal   \-      \-    \-        \-        \-               \-        ``31_cdc_change.rst``
 33   release run, 1.0 to 1.6   1.6 metal   +21.3   0     +9.4      0         0                20,301    ``33_release_run.rst``
+34   metal change, 1.7         1.7 metal   +21.3   0     +9.4      0         0, router        20,301    ``34_request_change.rst``
+35   whole sign-off, record    1.7 metal   +21.3   0     +9.4      0         \-               20,301    ``34_request_change.rst``
+36   release run, 1.0 to 1.6   1.6 metal   \-      \-    \-        \-        \-               \-        ``37_release_run.rst``
+37   release run, 1.0 to 1.7   1.7 metal   +21.3   0     +9.4      0         0                20,301    ``37_release_run.rst``
+38   release sign-off of 1.7   1.7 metal   +21.3   0     +9.4      0         0, five draws    20,301    ``37_release_run.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -52,15 +57,21 @@ alone on run 23's build. Run 28's figures are release 1.5's; its record says whi
 signed off, and run 29 signed off release 1.4, which run 28 had left out. Run 30 signed off
 all six in one ``make signoff``, with release 1.5's figures in its row. Run 31 failed only the
 layer hold of M1, which the configuration then dropped, and run 32 checked the hold alone; run
-33 signed off all seven, with release 1.6's figures in its row. Run 21's figures
+33 signed off all seven, with release 1.6's figures in its row. Run 34's figures are those of
+the ``--only`` runs on layout d. Run 35's report was lost, so its row gives only what those runs
+and its recorded figures show, and run 36's clone was lost before its figures were copied out.
+Run 37's figures are release 1.6's, which equal release 1.7's, and run 38 signed 1.7 off on run 37's
+build after run 37's sign-off of 1.7 stopped on an option. Run 21's figures
 are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
 configuration: run 10 for release 1.0 (``kokyu_lin``), run 12 for the ECO of release 1.1
 (``kokyu_lin_eco``), run 15 for the 4.8 GS/s grade (``kokyu_lin_fast``), run 19 for release
 1.3 with spare cells (``kokyu_lin_spare``), run 22 for release 1.4 (``kokyu_lin_metal``), run
-27 for release 1.5 (``kokyu_lin_low``) and run 31 for release 1.6 (``kokyu_lin_cdc``).
+27 for release 1.5 (``kokyu_lin_low``), run 31 for release 1.6 (``kokyu_lin_cdc``) and run 35
+for release 1.7 (``kokyu_lin_request``).
 ``kokyu_lin.png`` is run 10's routed layout from ``make picture``, ``kokyu_lin_eco.png`` run
 12's, ``kokyu_lin_fast.png`` run 15's, ``kokyu_lin_spare.png`` run 19's, ``kokyu_lin_metal.png``
 run 22's, ``kokyu_lin_low.png`` run 26's layout e, which run 27 signed off, and
-``kokyu_lin_cdc.png`` run 31's, each scaled to 360 pixels wide.
+``kokyu_lin_cdc.png`` run 31's and ``kokyu_lin_request.png`` run 37's, each scaled to 360
+pixels wide.
