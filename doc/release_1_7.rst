@@ -33,14 +33,16 @@ added, removed, resized or moved and at most 27 nets rerouted. Every own check o
 (``make request-checks``), with the spare check reading both changes' lists, and
 ``make request-waits`` compares the length of plain transfers with release 1.6's.
 
-Run 38 is the release sign-off, on the build of run 37, a fresh clone of release 1.7 in which
-``make signoff`` signed off releases 1.0 to 1.6 and passed the own checks of all eight. It gave
-SIGNOFF PASS with nothing open: setup +21.3 ps at SS and hold +9.4 ps at FF in ``func``, 52.3 mW in
-the workload at TT, IR drop 0.80%, 27 nets rerouted, the frozen start held, the seven planted
-faults caught and all 19 recorded figures within their band. Every own check passed, with the
-same figures as release 1.6 except the spare count (18 used, 1,776 left). The change's nets
-cross 8 of the die's 208 DRC windows, and the default draw and four further draws checked all
-eight without a violation (runs record 37).
+Run 39 is the release run: one ``make signoff`` from a fresh clone of release 1.7's sources with
+an empty build folder, which rebuilt all eight releases and gave SIGNOFF PASS for each with
+``--release``, and every own check of each passed. For release 1.7 it gave SIGNOFF PASS with
+nothing open: setup +21.3 ps at SS and hold +9.4 ps at FF in ``func``, 52.3 mW in the workload at
+TT, IR drop 0.80%, 27 nets rerouted, the frozen start held, the seven planted faults caught and
+all 19 recorded figures within their band. Every own check passed, with the same figures as
+release 1.6 except the spare count (18 used, 1,776 left) (runs record 39). The change's nets
+cross 8 of the die's 208 DRC windows. Run 39's default draw checked one of them; four further
+draws on an earlier build of the same layout, its DEF equal byte for byte, checked the other
+seven, none with a violation (runs record 37).
 
 Known limits
 ------------

@@ -46,6 +46,7 @@ Run  Stage reached             Netlist     WNS ps  TNS   Hold ps   Overflow  DRC
 36   release run, 1.0 to 1.6   1.6 metal   \-      \-    \-        \-        \-               \-        ``37_release_run.rst``
 37   release run, 1.0 to 1.7   1.7 metal   +21.3   0     +9.4      0         0                20,301    ``37_release_run.rst``
 38   release sign-off of 1.7   1.7 metal   +21.3   0     +9.4      0         0, five draws    20,301    ``37_release_run.rst``
+39   release run, 1.0 to 1.7   1.7 metal   +21.3   0     +9.4      0         0                20,301    ``39_release_run.rst``
 ===  ========================  ==========  ======  ====  ========  ========  ===============  ========  ===============================
 
 Run 12's eight gcell edges are over the adjusted capacity of the ECO's incremental global
@@ -61,7 +62,8 @@ layer hold of M1, which the configuration then dropped, and run 32 checked the h
 the ``--only`` runs on layout d. Run 35's report was lost, so its row gives only what those runs
 and its recorded figures show, and run 36's clone was lost before its figures were copied out.
 Run 37's figures are release 1.6's, which equal release 1.7's, and run 38 signed 1.7 off on run 37's
-build after run 37's sign-off of 1.7 stopped on an option. Run 21's figures
+build after run 37's sign-off of 1.7 stopped on an option. Run 39 signed off all eight in one
+``make signoff``, with release 1.7's figures in its row. Run 21's figures
 are those of a sign-off run with ``--only slack,electrical`` on its first layout.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each
